@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported faults they could show. A second pass over the plan
+added cases C1 to C5. Each row gives the failing case, its severity, the fix
+now in the plan and the interface specification, and the test or run that
+covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An rx reset in mid-traffic sends the write pointer to 0 while the
+       reader keeps its own, so the reader sees stale entries as new words.
+       A core reset alone does the same from the other side. A strobe toggle
+       reset on one side only makes a frame start with no strobe, and a frame
+       index counted per lane restarts after an rx reset, so that lane shows
+       another index for good.
+     - high
+     - The buffer is reset as one unit by either reset and leaves reset only
+       after both halves were reset. Words are dropped meanwhile, the rx edge
+       detector loads its synchronizer on release, the index is counted in
+       the top and sent with the strobe, and a lane out of reset joins at the
+       next strobe.
+     - runs ``test=reset_rx`` and ``test=reset_core``, with the frame-index
+       and word-count checks of the workload scoreboard
+   * - R2
+     - With a lane's rx_clk stopped or in reset, a register write whose
+       acknowledge waits for rx_clk never completes, and with one outstanding
+       write every later access hangs. After an rx reset the AFE runs on reset
+       weights while readback shows the written ones.
+     - high
+     - The core_clk copy is the register and ``reg_ack`` never waits for
+       rx_clk. rx copies and weights are sent again after either reset. An
+       activity detector marks a stopped rx_clk and ``RX_STATUS`` then answers
+       with an error.
+     - run ``test=lane_access``: accesses to a lane in rx reset and with its
+       rx_clk stopped, and weights at the AFE pins after an rx reset
+   * - R3
+     - A core reset during an outstanding AXI read leaves the slave waiting
+       for a response nothing will send. An AXI reset alone lets the slave
+       accept a read while the bridge still holds an older write, whose
+       acknowledge then answers the read.
+     - high
+     - On core reset the slave drops ready at once and completes the
+       outstanding access with SLVERR. After its own reset it accepts only
+       when the bridge is idle, and discards an acknowledge with nothing
+       outstanding.
+     - runs ``test=reset_core`` and ``test=reset_axi``, each reset during an
+       outstanding read and write and an access in the first cycle after it
+   * - R4
+     - One SRAM port gives at most half an update per cycle, so short
+       periods overflow the update path and starve register reads. A clear
+       between an update's read and write is overwritten.
+     - medium
+     - A floor of 16 words per period, ``hist_ready`` back-pressure with
+       level statistics accumulating meanwhile, and one in-flight compare for
+       updates, clears and reads.
+     - run ``test=hist``: period 16 with continuous bin reads, a clear of a
+       bin under update, saturation
+   * - R5
+     - A clock gate whose enable ignores reset stays closed through reset, so
+       registers behind it keep random values and the first update writes a
+       random bin.
+     - medium
+     - Every gate's enable includes its domain's synchronized reset, and each
+       engine clears its SRAM after core reset before serving.
+     - the four-state simulation after reset and the gate-level runs from
+       random starts
+   * - R6
+     - After an offset step, words already in flight at the old offset are
+       counted under the new one, about 400 samples a step.
+     - medium
+     - Level statistics are blanked after each offset change until the
+       handshake acknowledge and at least 16 settle words.
+     - run ``test=hist`` with an AFE model that applies the offset with
+       latency, checked against the reference model
+   * - R7
+     - Four-level pre-binning needs eight counts per word, and the plan had
+       one tree.
+     - medium
+     - ``level_stats`` has eight counts on its own copy of the read word, and
+       its cells are counted before ``DFE_TAPS`` is fixed.
+     - run ``test=hist`` against the reference model, and the first
+       synthesis count
+   * - R8
+     - Counted at the pin, ``mc_lane_status`` misses its output budget by
+       about 180 ps on a 595 ps tree and the inputs fail hold.
+     - medium
+     - The AXI, ``cfg_phase`` and ``mc_*`` budgets count from the mean clock
+       arrival at their registers; only the AFE counts from the pin.
+     - timing of the top in both modes
+   * - R9
+     - The rx_clk tree the buffer needs (about 183 ps) leaves the AFE output
+       path 18 ps short before wire.
+     - high
+     - AFE pin registers on the first, shortest branch after the scan mux,
+       buffer entries behind per-entry gates, the rest of the tree within
+       80 ps, and input hold at FF checked against the 150 ps minimum.
+     - placed and routed timing of the lane at SS and FF, and the rx_clk skew
+       script
+   * - R10
+     - The strip, channel and 52% top utilization of the plan do not fit
+       together: either the top falls to 40% or the strip is shorter than an
+       SRAM.
+     - medium
+     - The strip is one SRAM and its halo tall, engines and hold buffers sit
+       beside each SRAM and in the channel, and the channel width follows
+       from the target.
+     - the floorplan check script and the top's placed utilization
+   * - R11
+     - The partition outline sized before scan flops are swapped in is 6
+       points too full, before repair adds more.
+     - medium
+     - The outline is sized from the scan-swapped netlist with the growth
+       that repair adds, and utilization is measured after the swap.
+     - the floorplan check script on the placed database
+   * - R12
+     - In shift mode a lane's rx registers are clocked far earlier than its
+       core registers, so a chain hop between the trees fails hold by 70 to
+       150 ps.
+     - medium
+     - One chain segment per clock tree with a lockup latch at each change,
+       and hold repaired in shift mode.
+     - timing in shift mode and the scan shift simulation
+   * - R13
+     - Meeting the 420 ps cfg_clk target puts the divider far earlier than
+       the other core registers, so it cannot sit in the core skew group and
+       cannot be the port register of ``cfg_phase``.
+     - medium
+     - ``cfg_phase`` goes to an ordinary core register first, the divider sits
+       on an early tap outside the core skew figure, and the core to cfg skew
+       is budgeted.
+     - the insertion and skew script and timing of the top
+   * - R14
+     - Lesser points: divider reload, CDR stage count, SRAM power, R90 SRAM
+       rails and pins, SRAM clock pins on the macro tree, and a 64-bit bin
+       read split by an update.
+     - low
+     - The divider follows the registered phase and flags a mismatch. The
+       32-term sum is one stage. SRAM power is counted at no less than 3 mW.
+       M6 straps cross each R90 SRAM on the M5 track grid. SRAM clock pins
+       are detached while the tree is built. A hits read latches the samples
+       for the following read.
+     - run ``test=cfg_phase``, the loop-latency check of run ``test=cdr``,
+       run ``test=hist``, the first top floorplan, and the insertion script
+   * - C1
+     - With the received amplitude 30% above the initial error-slicer level,
+       every error sign near the eye centre equals its symbol's sign, the
+       Mueller-Muller terms cancel and the detector has no gain. Adapting the
+       level only after lock can then wait forever, and CTLE and DFE end
+       unadapted.
+     - high
+     - The level and thresholds adapt first, before the wait for lock, and
+       keep running while CTLE and DFE adapt.
+     - run ``test=lms`` starting from a level 30% below the received
+       amplitude
+   * - C2
+     - A core reset stops cfg_clk while the AXI master keeps running, so a
+       response presented with the ready held high is taken on every master
+       edge, about 50 times for one read.
+     - high
+     - The cfg_clk register and its ``cfg_phase`` sample are outside the core
+       reset and align themselves, so cfg_clk keeps running. The core reset
+       does not clear the slave's response state.
+     - run ``test=reset_core`` with a response presented and ready held high
+       when the reset falls: exactly one response
+   * - C3
+     - After an rx reset alone, the sequencer stays at its offset and the
+       LMS integrators keep running, so the bins and weights take samples
+       from an unlocked CDR and an unsettled offset.
+     - medium
+     - rx reset, loss of lock or a stopped rx_clk holds CTLE and DFE, blanks
+       level statistics and discards the partial period, until lock, the
+       acknowledge of the resent values and the settle count.
+     - run ``test=reset_rx`` during a sweep and during adaptation
+   * - C4
+     - A strobe during an rx_clk stop marks a late frame-start word whose
+       release cycle has passed. The reader stalls on it, the writer
+       overruns the buffer, and this repeats every frame with no error.
+     - high
+     - A stopped rx_clk holds the buffer in reset as one unit until rx_clk
+       runs and both halves were reset. A frame-start word with no release
+       scheduled is dropped, and a missed release sets ``MISSED_FRAME``. The
+       lane rejoins at the next strobe.
+     - run ``test=lane_access`` with a strobe during the stop
+   * - C5
+     - Reading a bin's hits and samples as two 32-bit reads can pair counts
+       from different states when an update or clear falls between them.
+     - medium
+     - A hits read keeps the samples of the same RAM read in a holding
+       register, which the following samples read of that bin returns.
+     - run ``test=hist`` with reads interleaved with updates and clears
