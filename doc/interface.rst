@@ -394,7 +394,9 @@ overwrite an unread entry is dropped and sets the sticky ``OVERFLOW`` bit.
 
 Frame start: the lane toggles a core_clk register on every ``frame_strobe``;
 the toggle is synchronized into rx_clk, and the first word written after a
-change carries the frame-start flag. The lane stores ``frame_index`` with the
+change, two rx_clk cycles later, carries the frame-start flag. The delay
+keeps the words that pile up behind a waiting frame-start word within the 16
+entries. The lane stores ``frame_index`` with the
 strobe and schedules a release exactly ``DESKEW_DELAY`` (20) core cycles after
 the cycle in which ``frame_strobe`` was high at its pin.
 
@@ -411,10 +413,12 @@ the cycle in which ``frame_strobe`` was high at its pin.
 
 The buffer is reset as one unit. Either ``rx_rst_n``, ``core_rst_n``, or an
 rx_clk that the activity detector sees as stopped puts the core half into
-reset. The rx half is in reset while its own reset is active or while it sees
-the core half in reset. The core half leaves reset only when its causes are
-gone and it has seen the rx half in reset, so both halves were reset and the
-rx half always leaves reset after the core half. AFE words are dropped while
+reset. The rx half stops writing at once on its own reset, and clears its
+pointer and entries while it sees the core half in reset, so that the reader
+never takes cleared entries for new words. The core half leaves reset only
+when its causes have been gone for 16 cycles and it has seen the rx half in
+reset, so both halves were reset and the rx half always leaves reset after
+the core half. A strobe is taken only while the buffer is out of reset. AFE words are dropped while
 either half is in reset. On release the rx edge detector loads its
 synchronizer's value, so no frame-start flag appears without a new strobe.
 After a reset the lane is not aligned and joins at the next strobe.
@@ -577,7 +581,7 @@ depends on it.
      - STATUS
      - RO
      - 0
-     - [0] ALIGNED, [1] RX_ACTIVE, [2] EB_RESET, [3] ADAPT_DONE, [6:4] sequencer state (0 IDLE, 1 LEVEL, 2 WAIT_LOCK, 3 CTLE, 4 DFE, 5 TRACK), [7] HANDSHAKE_BUSY
+     - [0] ALIGNED, [1] RX_ACTIVE (0 while rx_clk is stopped or in reset), [2] EB_RESET, [3] ADAPT_DONE, [6:4] sequencer state (0 IDLE, 1 LEVEL, 2 WAIT_LOCK, 3 CTLE, 4 DFE, 5 TRACK), [7] HANDSHAKE_BUSY
    * - 0x21
      - RX_STATUS
      - RO
