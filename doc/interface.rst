@@ -20,7 +20,9 @@ Conventions
   cycle. Symbols of earlier words are needed by the phase detector and the
   DFE correlations; they are kept across words.
 - All registers are 32 bits. Undefined bits read 0 and ignore writes.
-  Access types: RW, RO, W1C (write 1 to clear), WO.
+  Access types: RW, RO, W1C (write 1 to clear). A write of a W1C bit in the
+  cycle its event sets it leaves the bit set. AXI address bits [1:0] are
+  ignored.
 
 Clocks and resets
 -----------------
@@ -374,10 +376,13 @@ sum, filter, phase, output. A word presented before rx_clk edge n changes
 - Output: ``afe_pi_code = phase[23:16]``.
 
 A positive ``s`` (samples early) raises the code. KP and KI come from
-``CDR_CFG``. rx reset clears ``freq``, ``phase`` and every register of the
-loop.
+``CDR_CFG`` and take effect in the rx_clk cycle after the handshake loads
+them. rx reset clears ``freq``, ``phase`` and every register of the loop,
+including the input pin registers, so the first word after a reset sees a
+previous symbol of code 0 with error 0.
 
-Lock is judged in rx_clk over windows of 64 words: the sum of ``s`` over a
+Lock is judged in rx_clk over windows of 64 words, counted from the first
+word captured after rx reset: the sum of ``s`` over a
 window is W. After four windows in a row with ``|W| <= LOCK_THRESH`` the lane
 is locked; one window with ``|W| > 2·LOCK_THRESH`` unlocks it. Lock is 0 in rx
 reset. It crosses to core_clk through a synchronizer, and
@@ -457,7 +462,8 @@ Each integrator has 10 fraction bits below its weight:
 ``acc = sat(acc + (c << STEP))`` with its group's step from ``LMS_STEP``, and
 saturation at the ends of the weight's range. The weight is ``acc >> 10``. An
 integrator holds while ``freeze`` is 1, while the sequencer does not enable
-it, and while the words are not valid for it (see the sequencer). Writing a
+it, and while the words are not valid for it (see the sequencer). Symbol
+history comes from the last presented word, across any dropped words. Writing a
 weight register sets ``acc = value << 10``. Weights reach the AFE pins
 through the configuration handshake.
 
@@ -493,8 +499,9 @@ words (at least 16). At its end the eight totals are offered as four updates,
 levels 0 to 3 in order, with bin ``{offset, L}`` and ``hist_frame``. While the
 previous period's updates are still waiting for ``hist_ready``, the current
 period goes on accumulating past its length, so no count is lost; it closes
-at the first word after the updates are gone. Blanking discards the partial
-period and starts a new one when it ends.
+at the first word after the updates are gone. The 16-bit counts saturate at
+0xFFFF. Blanking discards the partial period and starts a new one when it
+ends.
 
 Configuration handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,7 +548,7 @@ depends on it.
      - LMS_STEP
      - RW
      - 0x0000_2222
-     - [3:0] DFE, [7:4] CTLE, [11:8] THRESH, [15:12] ELEVEL step shifts (0 to 10)
+     - [3:0] DFE, [7:4] CTLE, [11:8] THRESH, [15:12] ELEVEL step shifts; values above 10 act as 10
    * - 0x04
      - SEQ_CFG
      - RW
@@ -609,7 +616,8 @@ depends on it.
      - words presented from the last frame-start word up to the one before it, counting the earlier frame-start word; 0 until two frame-start words have been presented in a row while aligned
 
 Any other address answers reg_err; a write to an RO register answers reg_err
-and changes nothing.
+and changes nothing. A write to ``MON_OFFSET`` reads back at once; it reaches
+the AFE through the handshake.
 
 Top behaviour
 -------------
@@ -681,7 +689,7 @@ Top registers
      - [0] PHASE_MISMATCH
    * - 0x0C
      - FRAME
-     - RO
+     - RO, W1C
      - 0
      - [3:0] index of the next strobe, [23:16] lanes released on the last common release cycle, [31:24] sticky: lane released on another cycle (W1C)
    * - 0x10
@@ -699,6 +707,10 @@ Top registers
      - RO
      - 0
      - [4i+3:4i] hist_frame of lane i's last accepted update
+
+A write to a top register that has no writable bit (ID, CONFIG, LANE_STATUS,
+HIST_FRAME) answers SLVERR and changes nothing. A write to FRAME answers OKAY
+and clears the sticky bits written as 1.
 
 Frame control
 ~~~~~~~~~~~~~
@@ -724,7 +736,8 @@ on one bin take effect in the order they were accepted and none is lost.
 
 - Update: both counts grow by the update's counts. An update that would take
   the sample count past 2^32-1 is not applied, so a bin stops counting with
-  its hits and samples from the same state (hits never exceed samples).
+  its hits and samples from the same state. Hits never exceed samples unless
+  software wrote them so; the hit count then wraps modulo 2^32.
 - Read of the hits word: returns hits, and keeps the samples of the same RAM
   read in a holding register tagged with the bin. A read of the samples word
   of that bin then returns the held value and clears the tag. A samples read
@@ -735,7 +748,8 @@ on one bin take effect in the order they were accepted and none is lost.
   sets the write-holding register to 0. Writing 0 to the samples word clears
   the bin.
 - Clear of the whole RAM (after core reset, or ``HIST_CLEAR``): 256 writes of
-  0; updates and register accesses wait for it.
+  0; updates and register accesses wait for it. A clear leaves both holding
+  registers as they are.
 
 Where requests meet
 -------------------
