@@ -8,6 +8,8 @@ module reset_sync (
 
   logic first_qn;
   logic reset_q;
+  logic synced_rst_n;
+  logic test_mode_n;
 
   // FIRST STAGE
   // SETN clears the stored bit, so QN reads 0 while the pin reset is low
@@ -29,6 +31,25 @@ module reset_sync (
     .QN     (reset_q)
   );
 
-  assign rst_n = test_mode ? async_rst_n : ~reset_q;
+  // TEST BYPASS
+  // Built from kit cells, so synthesis cannot merge the select into the logic
+  // that follows and case analysis on test_mode still blocks the raw reset
+  INVx1_ASAP7_75t_R u_release_inv (
+    .A (reset_q),
+    .Y (synced_rst_n)
+  );
+
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (synced_rst_n),
+    .A2 (test_mode_n),
+    .B1 (async_rst_n),
+    .B2 (test_mode),
+    .Y  (rst_n)
+  );
 
 endmodule
