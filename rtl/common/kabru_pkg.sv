@@ -2,7 +2,7 @@
 package kabru_pkg;
 
   // SIZING
-  localparam int DFE_TAPS       = 4;    // set from the first synthesis count
+  localparam int DFE_TAPS       = 8;    // nearest 24,000 lane cells at the first synthesis
   localparam int LANES          = 8;
   localparam int SYMBOLS        = 32;   // PAM4 symbols per AFE word
   localparam int WORD_BITS      = 128;  // {mon, err, data}
