@@ -82,9 +82,12 @@ the synchronized reset synchronously. While ``test_mode`` is 1 every
 
 What a reset of each domain alone does:
 
-- ``core_rst_n`` alone: the AXI slave drops ``*ready`` in the cycle the reset
-  asserts and completes an access that is outstanding with SLVERR. A response
-  already presented stays valid until the master takes it, exactly once.
+- ``core_rst_n`` alone: the AXI slave drops ``*ready`` at the first cfg_clk
+  edge after the reset asserts and completes with SLVERR every access that is
+  outstanding or taken at that edge, without passing it to the bridge. A
+  response already presented stays valid until the master takes it, exactly
+  once. The ready outputs leave from registers, because a reset that is
+  asynchronous to the master's clock must not reach its inputs through logic.
   Lanes stop presenting words, registers return to their reset values, every
   histogram engine clears its RAM (256 core cycles) before it accepts updates
   or reads. The lanes send their rx copies and weights again after the reset
@@ -103,7 +106,9 @@ What a reset of each domain alone does:
   count has passed.
 
 No port accepts a transfer while the logic behind it is in reset: ``*ready``
-of the AXI slave is low while the slave or the core is in reset,
+of the AXI slave is low from the first cfg_clk edge of a slave or core reset
+until the slave can serve again, and the slave itself answers the accesses
+that the bridge cannot take,
 ``hist_ready`` is low while an engine is in reset or clearing, and a lane
 takes no register request while core_clk logic is in reset (the fabric, also
 in reset, issues none).
