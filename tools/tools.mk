@@ -4,6 +4,9 @@ PNR     ?= laypnr
 SIM     ?= poppy
 EQUIV   ?= eqcheck
 SIGNOFF ?= signoff
+
+# Harness runs of the own checks: four states, no cell delays.
+SIM_HARNESS = $(SIM) sim -nospecify -f {files} --top {top}
 PYTHON  ?= /usr/bin/python3
 
 FLOW_HOME    ?= /opt/orfs/flow
