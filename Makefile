@@ -20,6 +20,7 @@ TOP_SDC  ?= constraints/$(TOP).func.sdc
 
 # The layout targets come after the sources, whose names their rules use.
 -include flow/flow.mk
+-include flow/checks.mk
 
 LANE_CLOCKS = core_clk rx_clk scan_clk
 SCAN_OUTPUTS = scan_out

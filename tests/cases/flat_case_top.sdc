@@ -1,0 +1,6 @@
+create_clock -name core_clk -period 888.9 [get_ports core_clk]
+create_clock -name rx_clk0 -period 994 [get_ports rx_clk0]
+create_clock -name rx_clk1 -period 994 [get_ports rx_clk1]
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 [get_pins divider/QN]
+set_input_delay -clock core_clk 100 [get_ports data_in]
+set_output_delay -clock core_clk 100 [get_ports data_out*]
