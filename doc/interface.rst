@@ -86,8 +86,9 @@ What a reset of each domain alone does:
   edge after the reset asserts and completes with SLVERR every access that is
   outstanding or taken at that edge, without passing it to the bridge. A
   response already presented stays valid until the master takes it, exactly
-  once. The ready outputs leave from registers, because a reset that is
-  asynchronous to the master's clock must not reach its inputs through logic.
+  once. The ready outputs follow registered copies of the resets, because a
+  reset that is asynchronous to the master's clock must not reach its inputs
+  through logic alone.
   Lanes stop presenting words, registers return to their reset values, every
   histogram engine clears its RAM (256 core cycles) before it accepts updates
   or reads. The lanes send their rx copies and weights again after the reset

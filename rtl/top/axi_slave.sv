@@ -78,16 +78,23 @@ module axi_slave (
   assign bridge_idle = ack_toggle == bridge_req_toggle;
 
   // READY
-  // Ready is cut by the synchronized resets directly, so it drops as soon as a
-  // reset asserts and no transfer is taken at the edge that first sees it. This
-  // is the one path from the reset pins to the AXI outputs, through the
-  // synchronizers' asynchronous assertion. The responses come from registers.
+  // Ready follows registered copies of the synchronized resets, so it falls at
+  // the first edge after a reset asserts. The resets are asynchronous to the
+  // master, so they must never reach its inputs through logic alone. A transfer
+  // taken at that edge under a core reset is answered with SLVERR at the next.
+  logic axi_run;
+  logic core_run;
   logic accept_ok;
   logic aw_fire;
   logic w_fire;
   logic ar_fire;
 
-  assign accept_ok     = axi_reset_n & core_reset_n & (~wait_idle | bridge_idle);
+  always_ff @(posedge clk) begin
+    axi_run  <= axi_reset_n;
+    core_run <= core_reset_n;
+  end
+
+  assign accept_ok     = axi_run & core_run & (~wait_idle | bridge_idle);
   assign s_axi_awready = accept_ok & ~aw_held & ~bvalid;
   assign s_axi_wready  = accept_ok & ~w_held & ~bvalid;
   assign s_axi_arready = accept_ok & ~read_held & ~read_issued & ~rvalid;
