@@ -172,8 +172,17 @@ Timing budgets
   tree is built (the divider sits on an early tap to meet the 420 ps cfg_clk
   insertion target), so cfg to core paths get hold buffers and core to cfg
   paths give up that much setup.
-- Lane port budgets are derived from the top's, with 10 ps kept for the top's
-  wire; they are written in the lane's constraints.
+- Lane port budgets follow from the top's. The AFE ports keep the top's pin
+  budgets less 10 ps for the top's wire between its pin and the lane's, so
+  inputs are valid 140 to 660 ps after rx_clk at the lane pin and outputs
+  need 660 ps of setup and 60 ps of hold. The core-side ports are registered
+  at both ends, in the lane and in the top's fabric, and count from the mean
+  core_clk arrival at the lane's registers. Of the 888.9 ps period the top
+  keeps 450 ps in each direction: its register's clock-to-output (about
+  95 ps at SS), a buffered route of up to about 300 um to the lane's north
+  pins (about 200 ps), 10 ps at the pin, and up to 100 ps of skew between its
+  register and the lane's mean. The lane keeps the remaining 412 ps after
+  27 ps of uncertainty. In shift mode every port has the scan ports' 1.5 ns.
 
 Floorplan
 ---------
