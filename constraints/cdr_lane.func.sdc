@@ -54,7 +54,7 @@ set_false_path -hold -from $resets
 
 # SCAN PORTS
 # scan_in and scan_out carry data only in shift mode and are quiet here,
-# so they are bounded like static pins and not given a clock.
+# so they are bounded like static pins and get no hold check.
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports scan_in]
 set_false_path -hold -from [get_ports scan_in]
 set_max_delay 888.9 -ignore_clock_latency -to [get_ports scan_out]
@@ -87,3 +87,16 @@ set_false_path -hold -from [get_clocks core_clk] -to $first_stages
 set held_bundle [get_cells *u_cfg_handshake.held*]
 set_max_delay 888.9 -ignore_clock_latency -from $held_bundle -to [get_clocks rx_clk]
 set_false_path -hold -from $held_bundle -to [get_clocks rx_clk]
+
+# SCAN CHAIN
+# scan_in reaches the scan input of the chain's first flop, which only shift
+# mode uses, so it is timed against rx_clk under the bound above.
+set_input_delay -clock rx_clk 0 [get_ports scan_in]
+# The chain's lockup latch is clocked by rx_clk and feeds the scan input of
+# the first core_clk flop, which only shift mode uses. It is bounded like the
+# scan ports. The latch exists once the chain is stitched after placement.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_max_delay 888.9 -ignore_clock_latency -from $lockup_latches
+  set_false_path -hold -from $lockup_latches
+}

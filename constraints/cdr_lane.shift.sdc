@@ -26,8 +26,19 @@ set_load 4 [all_outputs]
 # among them because the reset synchronizers are bypassed in this mode.
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival scan_clk]
-set data_inputs [get_ports -filter "direction == input" {afe_* reg_* frame_* freeze hist_ready core_rst_n rx_rst_n scan_in}]
+set data_inputs [get_ports -filter "direction == input" {reg_* frame_* freeze hist_ready core_rst_n scan_in}]
 set_input_delay {*}$tester -max 1500 $data_inputs
 set_input_delay {*}$tester -min 0 $data_inputs
 set_output_delay {*}$tester -max 1500 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
+
+# AFE INPUTS, SCAN_CLK AT THE PIN
+# The top's AFE ports and rx_rst_n ports are these pins, with no cell of the
+# top between, so their hold can only be mended here. The tester counts from
+# the top's mean scan_clk arrival, which the top keeps no earlier than scan_clk
+# at this pin and at most 100 ps after it. The budget therefore counts from
+# the pin, and not from this block's own mean arrival, which lies the whole
+# insertion of its tree later.
+set afe_inputs [get_ports -filter "direction == input" {afe_* rx_rst_n}]
+set_input_delay -clock scan_clk -max 1600 $afe_inputs
+set_input_delay -clock scan_clk -min 0 $afe_inputs

@@ -7,6 +7,13 @@ create_clock -name rx_clk -period 994 [get_ports rx_clk]
 create_clock -name scan_clk -period 5000 [get_ports scan_clk]
 set_propagated_clock [all_clocks]
 
+# CLOCK MUXES
+# test_mode selects scan_clk or the functional clocks at every clock mux, so
+# scan_clk never meets core_clk or rx_clk at a register. Left related, the
+# lockup latch lends scan_clk time that an rx_clk arrival borrows, and the
+# view's minimum period of scan_clk rises above 5 ns.
+set_clock_groups -logically_exclusive -group scan_clk -group {core_clk rx_clk}
+
 # LOADS
 # No drivers and no derates: the top adds its own to every arc of the view.
 set_load 4 [all_outputs]

@@ -20,15 +20,28 @@ foreach port [get_ports rx_clk*] {
   set_clock_uncertainty -hold 8 [get_clocks $name]
 }
 
+# SCAN_CLK
+# scan_clk is stopped outside shift, and test_mode holds it off every register
+# of the top and of the partitions. The partitions' timing views cannot see
+# test_mode inside and keep their scan_clk pins as register clocks, so the
+# clock is created all the same and every arc of the views from scan_clk is
+# disabled. A constant on scan_clk instead switches off every check of the
+# views in the layout tool. The clock exists once the tree stands, so that the
+# tree builder leaves the scan branch to shift mode.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+  set_clock_uncertainty -setup 150 [get_clocks scan_clk]
+  set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+}
+# test_mode at 0 holds scan_clk off every register inside the partitions.
+set_disable_timing -from scan_clk [get_cells u_lane*]
+
 # MODE
 # Functional mode: every clock mux passes its functional clock and every reset
-# synchronizer is in use, so scan_clk reaches nothing.
+# synchronizer is in use, so scan_clk reaches no register.
 set_case_analysis 0 [get_ports test_mode]
 # Clock gates follow their enables and scan flops take D while scan_en is low.
 set_case_analysis 0 [get_ports scan_en]
-# scan_clk is stopped outside shift. Inside the lanes test_mode already holds
-# it off every register, which the lanes' timing views cannot show.
-set_case_analysis 0 [get_ports scan_clk]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -84,8 +97,22 @@ set_false_path -hold -from $resets
 
 # SCAN PORTS
 # scan_in and scan_out carry data only in shift mode and are quiet here,
-# so they are bounded like static pins and not given a clock.
+# so they are bounded like static pins and get no hold check.
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 888.9 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
+
+# SCAN CHAIN
+# scan_in reaches the scan input of the first flop of a chain, which only
+# shift mode uses, so it is timed against core_clk under the bound above.
+set_input_delay -clock core_clk 0 [get_ports scan_in*]
+# The chains' lockup latches feed scan inputs of the top's flops and the
+# partitions' scan_in pins, which only shift mode uses, because functional
+# mode holds scan_en at 0. They are bounded like the scan ports. The latches
+# exist once the chains are stitched after placement.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_max_delay 888.9 -ignore_clock_latency -from $lockup_latches
+  set_false_path -hold -from $lockup_latches
+}

@@ -3,7 +3,8 @@ design = "designs/cdr_lane.json"
 
 [files]
 synth = "build/cdr_lane/synth/cdr_lane.v"
-def = "build/cdr_lane/place/place.def"
+def = "build/cdr_lane/final/cdr_lane.def"
+gds = "build/cdr_lane/final/cdr_lane.gds"
 
 # MODES
 [[mode]]
@@ -32,7 +33,15 @@ input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 
 # In shift mode every data pin is driven and sampled on scan_clk, by the
-# tester or by the top's own scan flops, with the scan ports' budget.
+# tester or by the top's own scan flops, with the scan ports' budget. The AFE
+# inputs and rx_rst_n are the top's own ports, and the tester's budget counts
+# from the top's mean arrival, which lies at this block's scan_clk pin.
+[[timing.port]]
+name = ["afe_data", "afe_err", "afe_mon", "rx_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+against = "pin"
+
 [[timing.port]]
 name = ["scan_in", "scan_out", "afe_*", "reg_*", "frame_*", "freeze", "hist_*", "lane_status", "core_rst_n", "rx_rst_n"]
 modes = ["shift"]
@@ -102,3 +111,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_1"]
+reason = "lockup latch between the rx_clk and core_clk segments of the scan chain, transparent while rx_clk is low"

@@ -6,7 +6,8 @@ lane_views = "build/cdr_lane/views"
 
 [files]
 synth = "build/kabru_cdr/synth/kabru_cdr.v"
-def = "build/kabru_cdr/place/place.def"
+def = "build/kabru_cdr/final/kabru_cdr.def"
+gds = "build/kabru_cdr/final/kabru_cdr.gds"
 
 # MODES
 [[mode]]
@@ -19,16 +20,29 @@ sdc = ["constraints/kabru_cdr.shift.sdc"]
 
 # MACROS
 # The shipped SRAM model ORs writes into the array, so the bench's own model
-# of the macro stands in for it.
+# of the macro stands in for it. Its abstract is the layout flow's run-time
+# copy, whose M4 obstruction and rails leave the R90 pins room for their vias.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
+lef = "build/kabru_cdr/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
 
 [[macro]]
 name = "cdr_lane"
 lef = "$lane_views/cdr_lane.lef"
 gds = "build/cdr_lane/final/cdr_lane.gds"
 lib = { slow = "$lane_views/cdr_lane.ss.lib", typical = "$lane_views/cdr_lane.tt.lib", fast = "$lane_views/cdr_lane.ff.lib" }
+
+# POWER
+# The grid is fed at the bump pads on M9: VDD and VSS pads of 16 um alternate
+# on a 38 um pitch in two rows, at a quarter and three quarters of the die's
+# height, and each pad feeds the M9 straps under it at the row's height. Each
+# SRAM counts at no less than 3 mW on top of its Liberty's figure.
+[power]
+macro_mw.fakeram_256x64 = 3.0
+sources.VDD = [["M9", 31.200, 25.920], ["M9", 25.800, 25.920], ["M9", 20.400, 25.920], ["M9", 106.800, 25.920], ["M9", 101.400, 25.920], ["M9", 96.000, 25.920], ["M9", 182.400, 25.920], ["M9", 177.000, 25.920], ["M9", 263.400, 25.920], ["M9", 258.000, 25.920], ["M9", 252.600, 25.920], ["M9", 339.000, 25.920], ["M9", 333.600, 25.920], ["M9", 328.200, 25.920], ["M9", 414.600, 25.920], ["M9", 409.200, 25.920], ["M9", 403.800, 25.920], ["M9", 490.200, 25.920], ["M9", 484.800, 25.920], ["M9", 479.400, 25.920], ["M9", 565.800, 25.920], ["M9", 560.400, 25.920], ["M9", 555.000, 25.920], ["M9", 69.000, 77.760], ["M9", 63.600, 77.760], ["M9", 58.200, 77.760], ["M9", 144.600, 77.760], ["M9", 139.200, 77.760], ["M9", 133.800, 77.760], ["M9", 225.600, 77.760], ["M9", 220.200, 77.760], ["M9", 214.800, 77.760], ["M9", 301.200, 77.760], ["M9", 295.800, 77.760], ["M9", 290.400, 77.760], ["M9", 376.800, 77.760], ["M9", 371.400, 77.760], ["M9", 366.000, 77.760], ["M9", 452.400, 77.760], ["M9", 447.000, 77.760], ["M9", 441.600, 77.760], ["M9", 528.000, 77.760], ["M9", 522.600, 77.760], ["M9", 517.200, 77.760]]
+sources.VSS = [["M9", 71.700, 25.920], ["M9", 66.300, 25.920], ["M9", 60.900, 25.920], ["M9", 147.300, 25.920], ["M9", 141.900, 25.920], ["M9", 136.500, 25.920], ["M9", 222.900, 25.920], ["M9", 217.500, 25.920], ["M9", 212.100, 25.920], ["M9", 298.500, 25.920], ["M9", 293.100, 25.920], ["M9", 287.700, 25.920], ["M9", 374.100, 25.920], ["M9", 368.700, 25.920], ["M9", 363.300, 25.920], ["M9", 449.700, 25.920], ["M9", 444.300, 25.920], ["M9", 438.900, 25.920], ["M9", 525.300, 25.920], ["M9", 519.900, 25.920], ["M9", 514.500, 25.920], ["M9", 33.900, 77.760], ["M9", 28.500, 77.760], ["M9", 23.100, 77.760], ["M9", 109.500, 77.760], ["M9", 104.100, 77.760], ["M9", 98.700, 77.760], ["M9", 185.100, 77.760], ["M9", 179.700, 77.760], ["M9", 174.300, 77.760], ["M9", 260.700, 77.760], ["M9", 255.300, 77.760], ["M9", 249.900, 77.760], ["M9", 336.300, 77.760], ["M9", 330.900, 77.760], ["M9", 325.500, 77.760], ["M9", 411.900, 77.760], ["M9", 406.500, 77.760], ["M9", 401.100, 77.760], ["M9", 487.500, 77.760], ["M9", 482.100, 77.760], ["M9", 476.700, 77.760], ["M9", 563.100, 77.760], ["M9", 557.700, 77.760], ["M9", 552.300, 77.760]]
 
 # PORT BUDGETS
 # In shift mode every data pin is driven and sampled on scan_clk by the tester,
@@ -38,6 +52,12 @@ name = ["afe*", "s_axi_*", "cfg_phase", "mc_*", "core_rst_n", "rx_rst_n*"]
 modes = ["shift"]
 input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
+
+# The AFE ports, rx_clk and rx_rst_n of each lane take the partition's pin
+# metal at the die edge, and no row lies under a partition for a cell.
+[[timing.analog_port]]
+name = ["afe*", "rx_clk*", "rx_rst_n*"]
+reason = "each is the partition's own pin at the die edge, and the partition's own sign-off holds a buffer at each of these pins"
 
 # CROSSINGS
 [[crossing]]
@@ -52,6 +72,41 @@ scheme = "reset"
 from = ["core_rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "asynchronous at the pin, synchronized by the top's reset synchronizers"
+
+# scan_clk is created in functional mode only for the partitions' timing
+# views, which keep their scan_clk pins as register clocks. test_mode holds it
+# off every register inside, so the core-side pins are core_clk alone there.
+[[crossing]]
+scheme = "other"
+from = [
+  "u_fabric.lane_req", "u_fabric.target_we", "u_fabric.target_addr", "u_fabric.target_wdata",
+  "u_frame.frame_strobe", "u_frame.frame_index", "u_frame.freeze",
+  "gen_hist[*].u_engine.clear_active", "gen_hist[*].u_engine.clear_pending",
+  "gen_hist[*].u_engine.retire_ptr", "gen_hist[*].u_engine.write_ptr",
+  "u_clocking.u_core_reset.u_second",
+]
+to = [
+  "u_lane*.reg_req", "u_lane*.reg_we", "u_lane*.reg_addr", "u_lane*.reg_wdata",
+  "u_lane*.frame_strobe", "u_lane*.frame_index", "u_lane*.freeze", "u_lane*.hist_ready",
+]
+modes = ["func"]
+reason = "core_clk to the partition's core-side pins; scan_clk is stopped in functional mode and test_mode holds it off every register of the partition"
+
+[[crossing]]
+scheme = "other"
+from = [
+  "u_lane*.reg_ack", "u_lane*.reg_rdata", "u_lane*.reg_err", "u_lane*.lane_status",
+  "u_lane*.hist_valid", "u_lane*.hist_bin", "u_lane*.hist_hits", "u_lane*.hist_samples", "u_lane*.hist_frame",
+]
+modes = ["func"]
+reason = "the partition's core-side outputs to core_clk registers; scan_clk is stopped in functional mode and test_mode holds it off every register of the partition"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan path into the partition's first rx_clk flop, used only in shift mode: functional mode holds scan_en at 0, and the SDC bounds the path to one core period"
 
 # STRUCTURE
 [[allow]]
