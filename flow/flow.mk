@@ -1,0 +1,236 @@
+# LAYOUT
+# Stages of each level run in sessions of their own, from the database of the
+# stage before. Every stage writes its .odb and a DEF copy.
+OPENROAD ?= openroad
+
+LANE_LAYOUT ?= $(BUILD)/$(LANE)
+LANE_PLACE   = $(LANE_LAYOUT)/place
+LANE_CLOCK   = $(LANE_LAYOUT)/clock
+LANE_ROUTE   = $(LANE_LAYOUT)/route
+LANE_FINAL   = $(LANE_LAYOUT)/final
+LANE_VIEWS   = $(LANE_LAYOUT)/views
+TOP_LAYOUT  ?= $(BUILD)/$(TOP)
+TOP_PLACE    = $(TOP_LAYOUT)/place
+TOP_CLOCK    = $(TOP_LAYOUT)/clock
+TOP_ROUTE    = $(TOP_LAYOUT)/route
+TOP_FINAL    = $(TOP_LAYOUT)/final
+LANE_NETLIST ?= $(BUILD)/$(LANE)/synth/$(LANE).v
+TOP_NETLIST  ?= $(BUILD)/$(TOP)/synth/$(TOP).v
+LANE_FLOW_SDC ?= $(LANE_SDC)
+LANE_SHIFT_SDC ?= constraints/$(LANE).shift.sdc
+LANE_VIEW_SDC ?= constraints/$(LANE).view.sdc
+TOP_FLOW_SDC  ?= $(TOP_SDC)
+TOP_SHIFT_SDC ?= constraints/$(TOP).shift.sdc
+LANE_EDITS ?=
+VIEW_CORNERS = ss tt ff
+
+FLOW_COMMON = $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
+LANE_SETUP  = flow/cdr_lane/setup.tcl $(FLOW_COMMON)
+TOP_SETUP   = flow/kabru_cdr/setup.tcl flow/kabru_cdr/common.tcl tools/layout_hooks.tcl $(FLOW_COMMON)
+
+lane_env = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(TOOL_THREADS) LANE_NETLIST=$(LANE_NETLIST) \
+  LANE_SDC=$(LANE_FLOW_SDC) LANE_SHIFT_SDC=$(LANE_SHIFT_SDC) LANE_LAYOUT_DIR=$(LANE_LAYOUT) \
+  LANE_PLACE_DIR=$(LANE_PLACE) LANE_VIEWS_DIR=$(LANE_VIEWS) LANE_EDITS=$(LANE_EDITS)
+top_env = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(TOOL_THREADS) TOP_NETLIST=$(TOP_NETLIST) \
+  TOP_SDC=$(TOP_FLOW_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_PLACE_DIR=$(TOP_PLACE) \
+  TOP_LAYOUT_DIR=$(TOP_LAYOUT) LANE_VIEWS_DIR=$(LANE_VIEWS)
+
+# One stage: $(1) environment, $(2) script, $(3) folder, $(4) log name
+define run_stage
+	@mkdir -p $(3)
+	@echo "$(4): $(2)"
+	@$(1) $(PNR) -exit $(2) > $(3)/$(4).log 2>&1 \
+	  || { grep -E 'FLOW PROBLEM|ERROR|Error' $(3)/$(4).log | head -n 20; tail -n 5 $(3)/$(4).log; exit 1; }
+	@if [ -f $(3)/reports/$(4).summary.txt ]; then cat $(3)/reports/$(4).summary.txt; fi
+endef
+
+# GDS of a routed DEF: $(1) design, $(2) DEF, $(3) GDS
+define merge_gds
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/common/gds_merge.py --design $(1) --def $(2) --out $(3) \
+	  --lefs $(CELL_LEFS) --gds $(CELL_GDS) > $(3:.gds=.gds.log) 2>&1 || { tail -n 20 $(3:.gds=.gds.log); exit 1; }
+	@tail -n 3 $(3:.gds=.gds.log)
+endef
+
+PYTHON_EXE ?= /opt/eda/bin/python3
+CELL_GDS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Picture of a DEF: $(1) DEF, $(2) PNG, $(3) extra LEFs
+define picture
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS='$(3)' \
+	  $(OPENROAD) -exit flow/common/picture.tcl > $(2:.png=.picture.log) 2>&1 \
+	  || { tail -n 20 $(2:.png=.picture.log); exit 1; }
+endef
+
+# LANE
+.PHONY: floorplan-lane place-global-lane place-lane clock-lane global-route-lane route-lane eco-lane \
+  final-lane gds-lane picture-lane views-lane layout-lane
+floorplan-lane: $(LANE_PLACE)/floorplan.odb
+place-global-lane: $(LANE_PLACE)/place_global.odb
+place-lane: $(LANE_PLACE)/place.odb
+clock-lane: $(LANE_CLOCK)/clock.odb
+global-route-lane: $(LANE_ROUTE)/global_route.odb
+route-lane: $(LANE_ROUTE)/route.odb
+eco-lane: $(LANE_ROUTE)/eco.odb
+final-lane: $(LANE_FINAL)/$(LANE).odb
+gds-lane: $(LANE_FINAL)/$(LANE).gds
+picture-lane: $(LANE_PLACE)/place.png $(LANE_FINAL)/$(LANE).png
+views-lane: $(LANE_VIEWS)/$(LANE).lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/$(LANE).$(corner).lib)
+layout-lane: gds-lane views-lane picture-lane
+
+LANE_MODES = $(LANE_FLOW_SDC) $(LANE_SHIFT_SDC)
+
+$(LANE_PLACE)/floorplan.odb $(LANE_PLACE)/floorplan.def &: $(LANE_NETLIST) $(LANE_FLOW_SDC) $(LANE_EDITS) \
+    flow/cdr_lane/floorplan.tcl $(LANE_SETUP)
+	$(call run_stage,$(lane_env),flow/cdr_lane/floorplan.tcl,$(LANE_PLACE),floorplan)
+
+$(LANE_PLACE)/place_global.odb $(LANE_PLACE)/place_global.def &: $(LANE_PLACE)/floorplan.odb \
+    flow/cdr_lane/place_global.tcl $(LANE_SETUP)
+	$(call run_stage,$(lane_env),flow/cdr_lane/place_global.tcl,$(LANE_PLACE),place_global)
+
+$(LANE_PLACE)/place.odb $(LANE_PLACE)/place.def $(LANE_PLACE)/place.v &: $(LANE_PLACE)/place_global.odb \
+    flow/cdr_lane/place.tcl $(LANE_SETUP)
+	$(call run_stage,$(lane_env),flow/cdr_lane/place.tcl,$(LANE_PLACE),place)
+
+$(LANE_CLOCK)/clock.odb $(LANE_CLOCK)/clock.def &: $(LANE_PLACE)/place.odb $(LANE_MODES) \
+    flow/cdr_lane/clock.tcl $(LANE_SETUP)
+	$(call run_stage,$(lane_env),flow/cdr_lane/clock.tcl,$(LANE_CLOCK),clock)
+
+$(LANE_ROUTE)/global_route.odb &: $(LANE_CLOCK)/clock.odb $(LANE_MODES) \
+    flow/cdr_lane/global_route.tcl $(LANE_SETUP)
+	$(call run_stage,$(lane_env),flow/cdr_lane/global_route.tcl,$(LANE_ROUTE),global_route)
+
+$(LANE_ROUTE)/route.odb $(LANE_ROUTE)/route.def &: $(LANE_ROUTE)/global_route.odb $(LANE_MODES) \
+    flow/cdr_lane/route.tcl $(LANE_SETUP)
+	$(call run_stage,$(lane_env),flow/cdr_lane/route.tcl,$(LANE_ROUTE),route)
+
+$(LANE_ROUTE)/eco.odb $(LANE_ROUTE)/eco.def &: $(LANE_ROUTE)/route.odb $(LANE_MODES) \
+    flow/cdr_lane/eco.tcl $(LANE_SETUP)
+	$(call run_stage,$(lane_env),flow/cdr_lane/eco.tcl,$(LANE_ROUTE),eco)
+
+$(LANE_FINAL)/$(LANE).odb $(LANE_FINAL)/$(LANE).def $(LANE_FINAL)/$(LANE).v &: $(LANE_ROUTE)/eco.odb $(LANE_MODES) \
+    flow/cdr_lane/final.tcl $(LANE_SETUP)
+	$(call run_stage,$(lane_env),flow/cdr_lane/final.tcl,$(LANE_FINAL),final)
+
+# GDS: the cells' layouts merged under the routed DEF, cells kept as instances
+$(LANE_FINAL)/$(LANE).gds: $(LANE_FINAL)/$(LANE).def flow/common/gds_merge.py
+	$(call merge_gds,$(LANE),$<,$@)
+
+$(LANE_PLACE)/place.png: $(LANE_PLACE)/place.def flow/common/picture.tcl
+	$(call picture,$<,$@)
+
+$(LANE_FINAL)/$(LANE).png: $(LANE_FINAL)/$(LANE).def flow/common/picture.tcl
+	$(call picture,$<,$@)
+
+# The abstract and the timing views come from the final database. Each corner
+# is written in a session of its own, so that no view takes another corner's
+# delays.
+$(LANE_VIEWS)/$(LANE).lef: $(LANE_FINAL)/$(LANE).odb flow/cdr_lane/views.tcl $(LANE_SETUP)
+	$(call run_stage,$(lane_env) VIEW_KIND=lef,flow/cdr_lane/views.tcl,$(LANE_VIEWS),abstract)
+
+$(LANE_VIEWS)/$(LANE).%.lib: $(LANE_FINAL)/$(LANE).odb $(LANE_VIEW_SDC) flow/cdr_lane/views.tcl $(LANE_SETUP)
+	$(call run_stage,$(lane_env) VIEW_KIND=lib VIEW_CORNER=$* VIEW_SDC=$(LANE_VIEW_SDC),flow/cdr_lane/views.tcl,$(LANE_VIEWS),timing_$*)
+
+# TOP
+.PHONY: floorplan-top place-global-top place-top clock-top global-route-top route-top eco-top \
+  final-top gds-top picture-top layout-top
+floorplan-top: $(TOP_PLACE)/floorplan.odb
+place-global-top: $(TOP_PLACE)/place_global.odb
+place-top: $(TOP_PLACE)/place.odb
+clock-top: $(TOP_CLOCK)/clock.odb
+global-route-top: $(TOP_ROUTE)/global_route.odb
+route-top: $(TOP_ROUTE)/route.odb
+eco-top: $(TOP_ROUTE)/eco.odb
+final-top: $(TOP_FINAL)/$(TOP).odb
+gds-top: $(TOP_FINAL)/$(TOP).gds
+picture-top: $(TOP_PLACE)/place.png $(TOP_FINAL)/$(TOP).png
+layout-top: gds-top picture-top
+
+TOP_VIEWS = $(LANE_VIEWS)/$(LANE).lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/$(LANE).$(corner).lib)
+TOP_MODES = $(TOP_FLOW_SDC) $(TOP_SHIFT_SDC)
+TOP_LEFS  = $(ASAP7_LEF_DIR)/fakeram_256x64.lef $(LANE_VIEWS)/$(LANE).lef
+
+$(TOP_PLACE)/floorplan.odb $(TOP_PLACE)/floorplan.def &: $(TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_VIEWS) \
+    flow/kabru_cdr/floorplan.tcl flow/kabru_cdr/grid.tcl $(TOP_SETUP)
+	$(call run_stage,$(top_env),flow/kabru_cdr/floorplan.tcl,$(TOP_PLACE),floorplan)
+
+$(TOP_PLACE)/place_global.odb $(TOP_PLACE)/place_global.def &: $(TOP_PLACE)/floorplan.odb \
+    flow/kabru_cdr/place_global.tcl flow/kabru_cdr/chains.tcl $(TOP_SETUP)
+	$(call run_stage,$(top_env),flow/kabru_cdr/place_global.tcl,$(TOP_PLACE),place_global)
+
+$(TOP_PLACE)/place.odb $(TOP_PLACE)/place.def $(TOP_PLACE)/place.v &: $(TOP_PLACE)/place_global.odb \
+    flow/kabru_cdr/place.tcl $(TOP_SETUP)
+	$(call run_stage,$(top_env),flow/kabru_cdr/place.tcl,$(TOP_PLACE),place)
+
+$(TOP_CLOCK)/clock_tree.odb $(TOP_CLOCK)/clock_tree.def &: $(TOP_PLACE)/place.odb $(TOP_MODES) \
+    flow/kabru_cdr/clock.tcl $(TOP_SETUP)
+	$(call run_stage,$(top_env),flow/kabru_cdr/clock.tcl,$(TOP_CLOCK),clock_tree)
+
+$(TOP_CLOCK)/clock_scan.odb $(TOP_CLOCK)/clock_scan.def &: $(TOP_CLOCK)/clock_tree.odb flow/kabru_cdr/clock_scan.tcl $(TOP_SETUP)
+	$(call run_stage,$(top_env),flow/kabru_cdr/clock_scan.tcl,$(TOP_CLOCK),clock_scan)
+
+$(TOP_CLOCK)/clock.odb $(TOP_CLOCK)/clock.def &: $(TOP_CLOCK)/clock_scan.odb flow/kabru_cdr/clock_repair.tcl $(TOP_SETUP)
+	$(call run_stage,$(top_env),flow/kabru_cdr/clock_repair.tcl,$(TOP_CLOCK),clock)
+
+$(TOP_ROUTE)/global_route.odb $(TOP_ROUTE)/global_route.def &: $(TOP_CLOCK)/clock.odb \
+    flow/kabru_cdr/global_route.tcl $(TOP_SETUP)
+	$(call run_stage,$(top_env),flow/kabru_cdr/global_route.tcl,$(TOP_ROUTE),global_route)
+
+$(TOP_ROUTE)/route.odb $(TOP_ROUTE)/route.def &: $(TOP_ROUTE)/global_route.odb \
+    flow/kabru_cdr/route.tcl $(TOP_SETUP)
+	$(call run_stage,$(top_env),flow/kabru_cdr/route.tcl,$(TOP_ROUTE),route)
+
+$(TOP_ROUTE)/eco.odb $(TOP_ROUTE)/eco.def &: $(TOP_ROUTE)/route.odb flow/kabru_cdr/eco.tcl $(TOP_SETUP)
+	$(call run_stage,$(top_env),flow/kabru_cdr/eco.tcl,$(TOP_ROUTE),eco)
+
+$(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).v $(TOP_FINAL)/$(TOP).spef &: \
+    $(TOP_ROUTE)/eco.odb flow/kabru_cdr/final.tcl $(TOP_SETUP)
+	$(call run_stage,$(top_env),flow/kabru_cdr/final.tcl,$(TOP_FINAL),final)
+
+# The platform has no layout of the SRAM, which stays an empty cell: a black
+# box to the decks.
+$(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(LANE_FINAL)/$(LANE).gds flow/common/gds_merge.py
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/common/gds_merge.py --design $(TOP) --def $< --out $@ \
+	  --lefs $(CELL_LEFS) $(TOP_LEFS) --gds $(CELL_GDS) $(LANE_FINAL)/$(LANE).gds --allow-empty 'fakeram_.*' \
+	  > $(@:.gds=.gds.log) 2>&1 || { tail -n 20 $(@:.gds=.gds.log); exit 1; }
+	@tail -n 3 $(@:.gds=.gds.log)
+
+$(TOP_PLACE)/place.png: $(TOP_PLACE)/place.def flow/common/picture.tcl $(LANE_VIEWS)/$(LANE).lef
+	$(call picture,$<,$@,$(TOP_LEFS))
+
+$(TOP_FINAL)/$(TOP).png: $(TOP_FINAL)/$(TOP).def flow/common/picture.tcl $(LANE_VIEWS)/$(LANE).lef
+	$(call picture,$<,$@,$(TOP_LEFS))
+
+# FLOORPLAN AND SCAN TARGETS
+# The lane is checked after global placement (what CI builds), the top once
+# it is placed and again on its final database. Each bad case in tests/cases
+# must fail the check.
+.PHONY: check-floorplan check-floorplan-top check-floorplan-top-final test-check-floorplan
+check-floorplan: $(LANE_PLACE)/place_global.def
+	FLOW_HOME=$(FLOW_HOME) CHECK_LEVEL=$(LANE) CHECK_DEF=$< $(PNR) -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP_PLACE)/place.def $(LANE_VIEWS)/$(LANE).lef
+	FLOW_HOME=$(FLOW_HOME) CHECK_LEVEL=$(TOP) CHECK_DEF=$< CHECK_LEFS=$(LANE_VIEWS)/$(LANE).lef \
+	  $(PNR) -exit scripts/check_floorplan.tcl
+
+check-floorplan-top-final: $(TOP_FINAL)/$(TOP).def $(LANE_VIEWS)/$(LANE).lef
+	FLOW_HOME=$(FLOW_HOME) CHECK_LEVEL=$(TOP) CHECK_FINAL=1 CHECK_DEF=$< CHECK_LEFS=$(LANE_VIEWS)/$(LANE).lef \
+	  $(PNR) -exit scripts/check_floorplan.tcl
+
+test-check-floorplan:
+	@mkdir -p $(BUILD)/tests
+	! FLOW_HOME=$(FLOW_HOME) CHECK_LEVEL=$(LANE) CHECK_DEF=tests/cases/cdr_lane_floorplan_bad.def \
+	  $(PNR) -exit scripts/check_floorplan.tcl > $(BUILD)/tests/check_floorplan_lane_bad.txt 2>&1
+	grep -q 'plain_flops .* FAIL' $(BUILD)/tests/check_floorplan_lane_bad.txt
+	grep -q 'afe_pins_in_bit_order .* FAIL' $(BUILD)/tests/check_floorplan_lane_bad.txt
+	grep -q 'highest_signal_layer .* FAIL' $(BUILD)/tests/check_floorplan_lane_bad.txt
+	! FLOW_HOME=$(FLOW_HOME) CHECK_LEVEL=$(TOP) CHECK_DEF=tests/cases/$(TOP)_floorplan_bad.def \
+	  CHECK_LEFS=tests/cases/$(TOP)_floorplan_bad.lef \
+	  $(PNR) -exit scripts/check_floorplan.tcl > $(BUILD)/tests/check_floorplan_top_bad.txt 2>&1
+	grep -q 'srams_not_R90 .* FAIL' $(BUILD)/tests/check_floorplan_top_bad.txt
+	grep -q 'cells_in_sram_halos .* FAIL' $(BUILD)/tests/check_floorplan_top_bad.txt
+	grep -q 'die_aspect .* FAIL' $(BUILD)/tests/check_floorplan_top_bad.txt
+	grep -q 'afe_ports_off_partition_pins .* FAIL' $(BUILD)/tests/check_floorplan_top_bad.txt
+	grep -q 'scan_chains_broken .* FAIL' $(BUILD)/tests/check_floorplan_top_bad.txt
+	grep -q 'utilization_grown_pct .* FAIL' $(BUILD)/tests/check_floorplan_top_bad.txt
+
+FLOW_RESULTS = layout-lane
