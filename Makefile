@@ -142,13 +142,13 @@ all: synth-lane synth-top counts equivalence-lane $(FLOW_RESULTS)
 
 # CONTINUOUS INTEGRATION
 CI_LOGS = $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 CI_LANE_FLOW ?= place-global-lane
 CI_FLOORPLAN_CHECK ?= check-floorplan
 
 # The two bench runs and the chain from synthesis to the placed lane run side
 # by side.
-CI_GROUPS = "lock test-scripts counts early-top flow-lane equivalence-lane early-lane floorplan-check" \
+CI_GROUPS = "lock test-scripts test-check-floorplan test-checks counts early-top flow-lane equivalence-lane early-lane floorplan-check" \
             "function-lane" "function-top"
 CI_STEPS = $(subst ",,$(CI_GROUPS))
 
@@ -166,6 +166,10 @@ ci-function-top:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-$(TOP)
 
 ci-test-scripts: test-scripts
+
+ci-test-check-floorplan: test-check-floorplan
+
+ci-test-checks: test-checks
 
 ci-counts: counts
 
