@@ -47,6 +47,15 @@ sources.VSS = [["M9", 71.700, 25.920], ["M9", 66.300, 25.920], ["M9", 60.900, 25
 # PORT BUDGETS
 # In shift mode every data pin is driven and sampled on scan_clk by the tester,
 # with the scan ports' budget.
+# In func mode scan_clk is created only so that the partitions' scan_clk pins
+# have a clock; test_mode holds it off every register. It keeps the shift
+# mode's period and uncertainty.
+[[timing.clock]]
+name = "scan_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.150]
+
 [[timing.port]]
 name = ["afe*", "s_axi_*", "cfg_phase", "mc_*", "core_rst_n", "rx_rst_n*"]
 modes = ["shift"]
