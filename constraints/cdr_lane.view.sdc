@@ -14,6 +14,14 @@ set_propagated_clock [all_clocks]
 # view's minimum period of scan_clk rises above 5 ns.
 set_clock_groups -logically_exclusive -group scan_clk -group {core_clk rx_clk}
 
+# RESET TEST BYPASS
+# In functional mode test_mode keeps every reset synchronizer's bypass shut,
+# so a reset pin reaches only its synchronizer. Left in, the bypass gives the
+# pin a setup of about 1.2 ns against rx_clk, as if the reset were data into
+# every register, and the top times it so in functional mode. In shift mode
+# the resets stay released, so no check is lost.
+set_disable_timing -from B1 -to Y [get_cells *reset_sync.u_bypass]
+
 # LOADS
 # No drivers and no derates: the top adds its own to every arc of the view.
 set_load 4 [all_outputs]
