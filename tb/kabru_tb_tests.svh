@@ -563,6 +563,7 @@
     reads = 0;
     forever begin
       check_lock(8'(1) << lane, compared);
+      if (!compared[lane]) @(posedge core_clk);
       if (compared[lane]) reads++;
       if (compared[lane] && shadow_locked[lane] == wanted) break;
       if (core_cycles - start > timeout_cycles) begin
@@ -588,6 +589,7 @@
       set_rx_reset(i, 1'b1);
       wait_core(16);
       set_rx_reset(i, 1'b0);
+      wait_core(40);
       follow_lock(i, 1'b1, 800);
       set_word(i, EARLY_DATA, EARLY_ERR);
       follow_lock(i, 1'b0, 400);
@@ -614,6 +616,10 @@
     afe_cfg[1].drift = 0.0003;
 
     // LATENCY AT THE PINS
+    // From a reset, so that the frequency register starts at 0.
+    set_rx_reset(0, 1'b1);
+    wait_core(16);
+    set_rx_reset(0, 1'b0);
     repeat (40) rx_posedge(0);
     if (afe_pi_code[0] !== '0) fail("afe_pi_code moved with words whose phase detector sum is 0");
     loop_latency(0, EARLY_DATA, EARLY_ERR);
@@ -1430,8 +1436,22 @@
                   "lane pattern");
       check_read(lane_address(lane, 6'(register)), "lane pattern");
     end
-    for (int register = 0; register < 7; register++)
-      check_read(lane_address((lane + 1) % LANES, 6'(register)), "another lane");
+    // EVERY OTHER LANE: RESET VALUES, A PATTERN IN EACH WRITABLE REGISTER, AN
+    // UNDEFINED ADDRESS AND A READ-ONLY WRITE
+    for (int other = 0; other < LANES; other++) begin
+      if (other == lane) continue;
+      for (int register = 0; register < 64; register++) begin
+        if (!lane_regmap::exists(6'(register)) && register != 6'h07 && register != 6'h3F) continue;
+        check_read(lane_address(other, 6'(register)), "lane reset");
+      end
+      for (int register = 1; register < 64; register++) begin
+        if (lane_regmap::access(6'(register)) != ACC_RW) continue;
+        check_write(lane_address(other, 6'(register)), 32'hA5C3_5A3C ^ (32'(other) << 8)
+                    ^ 32'(register), 4'hF, "lane pattern");
+        check_read(lane_address(other, 6'(register)), "lane pattern");
+      end
+      check_write(lane_address(other, LR_WORDS), 32'h1, 4'hF, "read-only");
+    end
 
     // PARTIAL STROBES WRITE NOTHING
     check_write(lane_address(lane, LR_LOCK_CFG), 32'h0000_0321, 4'h7, "strobes");
@@ -1472,6 +1492,44 @@
       check_read(addr, "after read with write");
     end
     if (together_count == 0) fail("no read was accepted in the same cycle as a write");
+
+    // A SECOND ACCESS WHILE A RESPONSE WAITS
+    // The master keeps a second write and a second read presented while the
+    // first responses are held back; the slave must take neither until the
+    // response before it is taken, which the monitor checks.
+    begin
+      bit [31:0] data;
+      @(posedge aclk);
+      #0.1;
+      s_axi_awaddr  = lane_address(lane, LR_SEQ_CFG);
+      s_axi_wdata   = 32'h0000_0321;
+      s_axi_wstrb   = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+      s_axi_araddr  = lane_address(lane, LR_LOCK_CFG);
+      s_axi_arvalid = 1'b1;
+      write_busy    = 1'b1;
+      read_busy     = 1'b1;
+      repeat (40) @(posedge aclk);
+      #0.1;
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+      repeat (40) @(posedge aclk);
+      #0.1;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid  = 1'b0;
+      s_axi_arvalid = 1'b0;
+      repeat (20) @(posedge aclk);
+      #0.1;
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      write_busy   = 1'b0;
+      read_busy    = 1'b0;
+      void'(regs.axi_write(lane_address(lane, LR_SEQ_CFG), 32'h0000_0321, 4'hF));
+      check_read(lane_address(lane, LR_SEQ_CFG), "after repeated writes");
+      if (reads_open != 0 || addresses_open != 0 || data_open != 0)
+        fail($sformatf("AXI: %0d reads and %0d writes left unanswered", reads_open, addresses_open));
+    end
 
     // BIN HOLDING REGISTERS
     wait_core(300);
