@@ -8,7 +8,7 @@
 set targets {
   cdr_lane  {utilization 58.0 tolerance 2.0 top_layer M5 supply_layer M5 tap_reach 30.0}
   kabru_cdr {utilization 52.0 tolerance 2.0 top_layer M7 supply_layer M9 tap_reach 30.0
-             channel 12.0 ram_orient R90 ram_halo 1.0 aspect {5.4 6.6} lanes 8}
+             channel 12.0 ram_orient R90 ram_halo 1.0 aspect {5.4 6.6} lanes 8 afe_gap 1.0}
 }
 set level $::env(CHECK_LEVEL)
 set target [dict get $targets $level]
@@ -71,7 +71,8 @@ $core init [expr {[$die xMin] + round($margin_x * $dbu)}] [expr {[$die yMin] + r
 
 # UTILIZATION
 # Cells, taps and macros over the core; at the top, partitions and their
-# footprints are left out of both.
+# footprints are left out of both. A partition's footprint reaches down to
+# the south edge: the AFE wires' gap below it takes no cell.
 set cell_area 0.0
 set macro_area 0.0
 set blocked_area 0.0
@@ -88,7 +89,8 @@ foreach inst [$block getInsts] {
       set macro_area [expr {$macro_area + $area}]
     } else {
       lappend partitions $inst
-      set blocked_area [expr {$blocked_area + $area}]
+      set footprint [expr {[um [$box dx]] * [um [expr {[$box yMax] - [$die yMin]}]]}]
+      set blocked_area [expr {$blocked_area + $footprint}]
     }
     continue
   }
@@ -236,7 +238,9 @@ if {$tied == [llength $scan_flops]} {
 # PINS
 # Lane: AFE ports on the south edge in the order of the AFE's bit lanes, all
 # others on the north edge. Top: afe<i>_*, rx_clk<i> and rx_rst_n<i> south,
-# each on the partition pin that it reaches, all others north.
+# each at the die's edge directly below the partition pin that it reaches
+# (the same x, on the same layer, not overlapping it, the gap at most
+# afe_gap um), all others north.
 set wrong_side 0
 set south {}
 foreach bterm [$block getBTerms] {
@@ -286,17 +290,19 @@ if {$level eq "cdr_lane"} {
     lassign $entry x name bterm
     set box [$bterm getBBox]
     set found 0
+    set gap [expr {round([dict get $target afe_gap] * $dbu)}]
     foreach iterm [[$bterm getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set pin [$iterm getBBox]
-        if {[$pin xMin] <= [$box xMax] && [$pin xMax] >= [$box xMin] && [$pin yMin] <= [$box yMax]} {
+        if {[$pin xMin] + [$pin xMax] == [$box xMin] + [$box xMax] && [$box yMax] < [$pin yMin] &&
+            [$pin yMin] - [$box yMax] <= $gap} {
           set found 1
         }
       }
     }
     if {!$found} {
       if {$astray < 5} {
-        puts "  $name is not on the partition pin that it reaches"
+        puts "  $name is not directly below the partition pin that it reaches"
       }
       incr astray
     }
@@ -404,29 +410,35 @@ if {$level eq "kabru_cdr"} {
   judge partitions [llength $partitions] [expr {[llength $partitions] == $count && $names eq [lsort -dictionary $names]}] \
     "$count, in lane order from the west"
 
-  # One row on the south edge, abutted, R0, the die as wide as the row
+  # One row on the south edge (above the AFE wires' gap), abutted, R0, the die
+  # as wide as the row
   set misplaced 0
   set row_width 0
+  set row_y [[[lindex $partitions 0] getBBox] yMin]
   foreach inst $partitions {
     set box [$inst getBBox]
-    if {[$box yMin] != [$die yMin] || [$inst getOrient] ne "R0"} { incr misplaced }
+    if {[$box yMin] != $row_y || [$box yMin] - [$die yMin] > round([dict get $target afe_gap] * $dbu) ||
+        [$inst getOrient] ne "R0"} {
+      incr misplaced
+    }
     incr row_width [$box dx]
   }
   set sorted [lmap entry $lanes {[$block findInst [lindex $entry 1]] getBBox}]
   for {set i 1} {$i < [llength $sorted]} {incr i} {
     if {[[lindex $sorted $i] xMin] != [[lindex $sorted [expr {$i - 1}]] xMax]} { incr misplaced }
   }
+  figure afe_gap_um [format "%.3f" [um [expr {$row_y - [$die yMin]}]]]
   judge partitions_off_row $misplaced [expr {$misplaced == 0 && $row_width == [$die dx]}] \
-    "== 0, abutted on the south edge, R0, die as wide as the row"
+    "== 0, abutted, on the south edge within [dict get $target afe_gap] um, R0, die as wide as the row"
 
-  # Standard cells clear of the partitions
+  # Standard cells clear of the partitions and of the gap below them
   set inside 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} { continue }
     set cell [$inst getBBox]
     foreach lane $partitions {
       set box [$lane getBBox]
-      if {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax] && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
+      if {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax] && [$cell yMax] > [$die yMin] && [$cell yMin] < [$box yMax]} {
         incr inside
       }
     }

@@ -74,10 +74,33 @@ proc lockup_after {flop from name} {
   return $net
 }
 
-# Chain i runs from scan_in[i] through the top's scan flops above partition i,
-# one segment per clock tree with a lockup latch after each, into the
-# partition's own chain, whose end is scan_out[i]. Returns the number of scan
-# flops left off the chains.
+# The output port that a net reaches through buffers alone, or ""
+proc port_behind {net} {
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    set loads [lmap iterm [$net getITerms] {
+      expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]}
+    }]
+    if {[llength $bterms] == 1 && [llength $loads] == 0} {
+      return [lindex $bterms 0]
+    }
+    if {[llength $bterms] > 0 || [llength $loads] != 1} {
+      return ""
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  return ""
+}
+
+# Chain i runs from scan_in[i] into partition i, whose scan_in pin keeps the
+# port's net as in the RTL, and from the partition's scan_out on through the
+# top's scan flops above partition i, one segment per clock tree with a
+# lockup latch between segments, to scan_out[i] through a buffer of its own.
+# Returns the number of scan flops left off the chains.
 proc stitch_top_chains {lanes lane_width trees} {
   set block [ord::get_db_block]
   set flops {}
@@ -91,8 +114,6 @@ proc stitch_top_chains {lanes lane_width trees} {
   set index 0
   foreach lane $lanes {
     set lane_inst [$block findInst $lane]
-    set lane_in [$lane_inst findITerm scan_in]
-    set chain_in [$lane_in getNet]
     set x0 [expr {round($index * $lane_width * [$block getDefUnits])}]
     set x1 [expr {round(($index + 1) * $lane_width * [$block getDefUnits])}]
 
@@ -111,25 +132,51 @@ proc stitch_top_chains {lanes lane_width trees} {
       }
     }
 
-    set from $chain_in
+    # The partition's scan_out leaves the net towards its port, which may run
+    # through buffers that placement added, for a net of its own
+    set lane_out [$lane_inst findITerm scan_out]
+    set port_net [$lane_out getNet]
+    set port [port_behind $port_net]
+    if {$port eq ""} {
+      flow_problem "$lane scan_out does not reach a scan_out port alone"
+      incr index
+      continue
+    }
+    set from [odb::dbNet_create $block "${lane}_scan_out"]
+    $lane_out disconnect
+    $lane_out connect $from
+
     set count 0
     set segment_index 0
     foreach segment $segments {
+      if {$segment_index > 0} {
+        set from [lockup_after $last $from "scan_lockup_${index}_[expr {$segment_index - 1}]"]
+        incr latches
+      }
       foreach flop $segment {
         set si [$flop findITerm SI]
         $si disconnect
         $si connect $from
         set from [top_output_net [$flop findITerm QN]]
+        set last $flop
         incr count
         incr stitched
       }
-      set from [lockup_after [lindex $segment end] $from "scan_lockup_${index}_$segment_index"]
-      incr latches
       incr segment_index
     }
-    $lane_in disconnect
-    $lane_in connect $from
-    puts [format "scan chain %d: %d top flops in %d segments, then %s" $index $count [llength $segments] $lane]
+
+    # The chain's end drives the port through a buffer beside the last flop
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::chain_buffer_master] "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $port_net
+    if {$count > 0} {
+      $buffer setLocation {*}[$last getLocation]
+    } else {
+      $buffer setLocation {*}[$lane_inst getLocation]
+    }
+    $buffer setPlacementStatus PLACED
+    puts [format "scan chain %d: %s, then %d top flops in %d segments, then %s" \
+      $index $lane $count [llength $segments] [$port getName]]
     incr index
   }
   puts [format "scan chains: %d lockup latches, %d of %d scan flops stitched" $latches $stitched [llength $flops]]

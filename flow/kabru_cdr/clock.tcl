@@ -89,9 +89,9 @@ foreach name $rams {
 
 # TREES
 # core_clk from its port in the middle of the north edge, and cfg_clk behind
-# the divider. Each rx_clk port feeds its partition's pin directly, with the
-# partition's own metal, so its net is kept out of the tree builder as all
-# AFE nets are kept from repair. The cfg_clk tree must not wait for the
+# the divider. Each rx_clk port feeds its partition's pin directly, by one
+# wire across the gap below the partition, so its net is kept out of the tree
+# builder as all AFE nets are kept from repair. The cfg_clk tree must not wait for the
 # core_clk tree to spare hold buffers: it keeps ahead of it, and the paths
 # from cfg_clk to core_clk registers take the hold buffers instead.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
@@ -114,6 +114,7 @@ foreach iterm [$root_net getITerms] {
 [$divider findITerm CLK] connect $root_net
 set_dont_touch [sta::db_inst_to_sta $divider]
 puts "divider [$divider getName] now on [$root_net getName], the net behind the core_clk mux"
+odb::dbStringProperty_create $block cfg_clock_mux [$cfg_mux getName]
 
 # SRAM CLOCK PINS BACK
 # Each SRAM joins the branch of its neighbours, at the level of that branch

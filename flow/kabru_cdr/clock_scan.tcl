@@ -67,6 +67,34 @@ while {[lane_pin_mean $lanes scan_clk] < $target - $scan_delay_step / 2 && $dela
 set line [format "scan_clk reaches the partitions' scan_clk pins at %.1f ps, their core_clk pins at %.1f ps, %d delay cells" \
   [lane_pin_mean $lanes scan_clk] $target $delays]
 puts $line
+# CFG_CLK TREE IN SHIFT MODE
+# In shift mode the cfg_clk mux passes scan_clk straight to the cfg_clk tree,
+# which then runs ahead of the core_clk tree by the divider's whole path, and
+# its AXI port registers would fall out of the window around the mean. Delay
+# cells on the mux's scan input, which shift mode alone uses, hold them back.
+set cfg_mux [$block findInst [[odb::dbStringProperty_find $block cfg_clock_mux] getValue]]
+set cfg_sinks [lmap inst [clock_sinks_behind $cfg_mux] {sta::db_inst_to_sta $inst}]
+proc sinks_mean {registers} {
+  return [lindex [value_range [register_arrivals $registers]] 1]
+}
+set cfg_delays 0
+while {[sinks_mean [all_registers -cells]] - [sinks_mean $cfg_sinks] > $cfg_shift_lead && $cfg_delays < 20} {
+  set scan_pin [$cfg_mux findITerm B1]
+  set net [$scan_pin getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $scan_delay_cell] cfg_scan_delay_$cfg_delays]
+  set delayed [odb::dbNet_create $block cfg_scan_delayed_$cfg_delays]
+  $scan_pin disconnect
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $delayed
+  $scan_pin connect $delayed
+  $delay setLocation {*}[$cfg_mux getLocation]
+  $delay setPlacementStatus PLACED
+  incr cfg_delays
+  estimate_parasitics -placement
+}
+set cfg_line [format "scan_clk reaches the cfg_clk registers at %.1f ps, all registers at %.1f ps, %d delay cells" \
+  [sinks_mean $cfg_sinks] [sinks_mean [all_registers -cells]] $cfg_delays]
+puts $cfg_line
 detailed_placement
 connect_supplies
 
@@ -74,6 +102,7 @@ connect_supplies
 file mkdir $clock_dir/reports
 set out [open $clock_dir/reports/clock_scan.insertion.txt w]
 puts $out $line
+puts $out $cfg_line
 close $out
 check_supplies
 report_stage $clock_dir clock_scan

@@ -259,8 +259,8 @@ proc scene_slack_lines {scenes} {
   return $lines
 }
 
-# Nets of the AFE ports, which take the partitions' own pin metal and carry
-# no cell of the top
+# Nets of the AFE ports, each one wire from the die's edge to a partition's
+# pin, which carry no cell of the top
 proc protect_afe_nets {} {
   set count 0
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -375,31 +375,127 @@ proc repair_design_all_ports {} {
   set_mode func
 }
 
-# A wire along the pin of each AFE port. The port and the partition's pin
-# share their metal, so the net needs no route, but extraction annotates
-# only nets that have wires. The wire lies within the pin.
-proc stub_afe_nets {} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^(afe[0-9]+_|rx_clk[0-9]|rx_rst_n[0-9])} [$bterm getName]]} {
+# Registers clocked through a cell's output: its clock network walked through
+# buffers, inverters and clock gates
+proc clock_sinks_behind {inst} {
+  set sinks {}
+  set queue [list [[output_iterm $inst] getNet]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
       continue
     }
-    set net [$bterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+        lappend sinks $load
+      } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+        lappend queue [[output_iterm $load] getNet]
+      }
     }
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set layer [$box getTechLayer]
-    set half [expr {[$layer getWidth] / 2}]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [odb::dbWire_create $net]
-    $encoder newPath $layer ROUTED
-    $encoder addPoint $x [expr {[$box yMin] + $half}]
-    $encoder addPoint $x [expr {[$box yMax] - $half}]
-    $encoder end
-    incr count
   }
-  puts "AFE nets: $count wires along their pins"
+  return $sinks
+}
+
+# Worst hold slack in shift mode, over both corners, of the AFE nets that the
+# partitions drive (to the output ports) and of those that they read (from the
+# input ports): a list {out in} in ps
+proc afe_shift_hold {} {
+  set_mode shift
+  set worst [dict create out 1e9 in 1e9]
+  foreach scene {shift_ss shift_ff} {
+    foreach side {out in} ends [list [list -to [get_ports -filter "direction == output" afe*]] \
+                                    [list -from [get_ports -filter "direction == input" {afe* rx_rst_n*}]]] {
+      set path [find_timing_paths -path_delay min {*}$ends -scenes $scene -group_path_count 1]
+      if {$path ne ""} {
+        dict set worst $side [expr {min([dict get $worst $side], [get_property $path slack])}]
+      }
+    }
+  }
+  set_mode func
+  return [list [dict get $worst out] [dict get $worst in]]
+}
+
+# One delay cell more or less at the root of the partitions' scan_clk branch
+proc add_lane_scan_delay {} {
+  set block [ord::get_db_block]
+  set root [$block findInst scan_clk_lanes_root]
+  set pin [$root findITerm A]
+  set net [$pin getNet]
+  set index 0
+  while {[$block findInst scan_clk_lanes_delay_$index] ne "NULL" ||
+         [$block findNet scan_clk_lanes_delayed_$index] ne "NULL"} {
+    incr index
+  }
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_delay_cell] scan_clk_lanes_delay_$index]
+  set delayed [odb::dbNet_create $block scan_clk_lanes_delayed_$index]
+  $delayed setSigType CLOCK
+  $pin disconnect
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $delayed
+  $pin connect $delayed
+  $delay setLocation {*}[$root getLocation]
+  $delay setPlacementStatus PLACED
+}
+
+proc remove_lane_scan_delay {} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst scan_clk_lanes_root] findITerm A]
+  set net [$pin getNet]
+  set delay [[$net getFirstOutput] getInst]
+  if {![string match scan_clk_lanes_delay_* [$delay getName]]} {
+    return 0
+  }
+  set before [[$delay findITerm A] getNet]
+  $pin disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+  $pin connect $before
+  return 1
+}
+
+# The partitions' AFE nets carry no cell of the top, so their shift-mode hold
+# rests on when scan_clk reaches the partitions: late for the AFE outputs that
+# they launch against the tester's window at the top's mean arrival, early for
+# the inputs that they capture. Delay cells at the root of the partitions'
+# scan_clk branch are added or taken out, one at a time, while the worse of
+# the two sides gains.
+proc balance_lane_scan_clock {} {
+  set block [ord::get_db_block]
+  lassign [afe_shift_hold] out in
+  set start [list $out $in]
+  for {set moves 0} {$moves < 10} {incr moves} {
+    set adding [expr {$out < $in}]
+    if {$adding} {
+      add_lane_scan_delay
+    } elseif {![remove_lane_scan_delay]} {
+      break
+    }
+    estimate_parasitics -placement
+    lassign [afe_shift_hold] new_out new_in
+    if {min($new_out, $new_in) <= min($out, $in)} {
+      # No gain: the move is taken back
+      if {$adding} {
+        remove_lane_scan_delay
+      } else {
+        add_lane_scan_delay
+      }
+      estimate_parasitics -placement
+      break
+    }
+    lassign [list $new_out $new_in] out in
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match scan_clk_lanes_delay_* [$inst getName]]} { incr count }
+  }
+  return [format "AFE shift hold: outputs %.1f ps, inputs %.1f ps (from %.1f and %.1f), %d delay cells on the partitions' scan_clk branch" \
+    $out $in {*}$start $count]
 }

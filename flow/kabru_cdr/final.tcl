@@ -14,7 +14,6 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
-stub_afe_nets
 
 # The database, DEF and netlist are written before extraction, which drops
 # the router's patches.

@@ -35,8 +35,8 @@ set ram_short [microns [$ram_master_db getWidth]]           ;# 16.72 um, the str
 puts [format "outline: %d partitions of %.3f x %.3f um, %d SRAMs" [llength $lanes] $lane_width $lane_height [llength $rams]]
 
 # OUTLINE
-# The die is the partition row wide. Its height is the row, the channel and
-# the strip of one SRAM with its halo. The channel makes the top's own cells,
+# The die is the partition row wide. Its height is the AFE wire gap, the row,
+# the channel and the strip of one SRAM with its halo. The channel makes the top's own cells,
 # grown by the allowance, and the SRAMs fill the die less the partitions at
 # the target utilization.
 set cell_area 0.0
@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
   }
 }
 set die_width [expr {[llength $lanes] * $lane_width}]
-set lanes_area [expr {[llength $lanes] * $lane_width * $lane_height}]
+set lanes_area [expr {[llength $lanes] * $lane_width * ($afe_gap + $lane_height)}]
 set strip [expr {$ram_short + 2 * $ram_halo}]
 set needed [expr {($cell_area * (1.0 + $growth) + $ram_area) / $target_utilization}]
 set channel [expr {$needed / $die_width - $strip}]
@@ -68,8 +68,9 @@ if {$channel < 2 * $ram_halo} {
 # The SRAMs' pin centres must lie on M4 tracks as well as M5 tracks: each
 # via's M4 pad runs along M4 and the router keeps such pads on the tracks.
 set m4_track_pitch 0.048
-set strip_y [expr {ceil(($lane_height + $channel + $ram_halo) / $m4_track_pitch) * $m4_track_pitch}]
-set die_height [expr {ceil(($strip_y + $ram_short + $ram_halo) / $row_height) * $row_height}]
+set row_y [expr {$afe_gap + $lane_height}]
+set strip_y [expr {ceil(($row_y + $channel + $ram_halo) / $m4_track_pitch) * $m4_track_pitch}]
+set die_height [expr {$afe_gap + ceil(($strip_y - $afe_gap + $ram_short + $ram_halo) / $row_height) * $row_height}]
 set free_area [expr {$die_width * $die_height - $lanes_area}]
 puts [format "outline: %.1f um2 of cells after the scan swap, growth %.0f %%, %.1f um2 of SRAM" \
   $cell_area [expr {100 * $growth}] $ram_area]
@@ -79,21 +80,23 @@ puts [format "outline: utilization %.1f %% now, %.1f %% once grown" \
   [expr {100 * ($cell_area + $ram_area) / $free_area}] \
   [expr {100 * ($cell_area * (1.0 + $growth) + $ram_area) / $free_area}]]
 
-# The partitions abut the die's south edge, so the core starts there and its
-# rows are cut around them. The core stops one row short of the north edge,
-# so that the last rail and the straps that end on it stay inside the die.
+# The core starts at the partitions' south edge, above the AFE wire gap, and
+# its rows are cut around them. The core stops one row short of the north
+# edge, so that the last rail and the straps that end on it stay inside the
+# die.
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width [expr {$die_height - $row_height}]]
+  -core_area [list 0 $afe_gap $die_width [expr {$die_height - $row_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
 # PARTITIONS
-# One row along the south edge in lane order from the west, abutted
+# One row along the south edge in lane order from the west, abutted, the
+# AFE wire gap above the edge
 set index 0
 foreach name $lanes {
   set inst [$block findInst $name]
   $inst setOrient R0
-  $inst setLocation [to_dbu [expr {$index * $lane_width}]] 0
+  $inst setLocation [to_dbu [expr {$index * $lane_width}]] [to_dbu $afe_gap]
   $inst setPlacementStatus FIRM
   incr index
 }
@@ -130,20 +133,38 @@ foreach name $rams {
 swap_scan_flops scan_en
 
 # AFE PINS
-# Each AFE port takes the metal of the partition pin that it drives or reads,
-# at the die's south edge, so it lies in the AFE's bit order exactly as the
-# partition's pins do and its net needs no wire.
-join_edge_ports
+# Each AFE port lies at the die's south edge directly below the partition pin
+# that it drives or reads, on that pin's layer and width and as long as it,
+# so the ports keep the AFE's bit order exactly as the partition's pins do,
+# and each net is one straight wire across the gap.
 set afe_ports {}
 foreach bterm [$block getBTerms] {
-  if {[regexp {^(afe[0-9]+_|rx_clk[0-9]|rx_rst_n[0-9])} [$bterm getName]]} {
-    lappend afe_ports [$bterm getName]
-    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-      flow_problem "AFE port [$bterm getName] did not reach its partition pin"
+  if {![regexp {^(afe[0-9]+_|rx_clk[0-9]|rx_rst_n[0-9])} [$bterm getName]]} {
+    continue
+  }
+  lappend afe_ports [$bterm getName]
+  set pins [lmap iterm [[$bterm getNet] getITerms] {
+    expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}
+  }]
+  if {[llength $pins] != 1} {
+    flow_problem "AFE port [$bterm getName] reaches [llength $pins] partition pins"
+    continue
+  }
+  set pin [lindex $pins 0]
+  set shape ""
+  foreach mpin [[$pin getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set shape $box
     }
   }
+  set layer [$shape getTechLayer]
+  set pin_box [$pin getBBox]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [$pin_box xMin] 0 [$pin_box xMax] [$pin_box dy]
+  $bpin setPlacementStatus FIRM
 }
-puts "AFE pins: [llength $afe_ports] on the south edge at their partition pins"
+puts [format "AFE pins: %d on the south edge below their partition pins, across a %.3f um gap" \
+  [llength $afe_ports] $afe_gap]
 
 # NORTH PINS
 # All other ports in the middle of the north edge, beside the units that

@@ -17,8 +17,8 @@ set_wire_values
 protect_afe_nets
 
 # PORT BUFFERS
-# A buffer on every port that switches, but the AFE ports, which take the
-# partitions' own pins. scan_en and test_mode are constant in each mode, so
+# A buffer on every port that switches, but the AFE ports, which reach the
+# partitions' pins by a wire alone. scan_en and test_mode are constant in each mode, so
 # their case analysis is lifted while repair gives their nets buffer trees.
 buffer_ports
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -41,6 +41,14 @@ set ram_pin_clearance 0.144                 ;# M4 kept clear along the SRAM's pi
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set north_pin_span 120.0                    ;# middle of the north edge
+# The partition row stands this far above the south edge. Each AFE port, on
+# M5 at the die's edge directly below the partition pin that it meets, then
+# reaches that pin by a wire of its own across the gap (0.24 um port, 0.30 um
+# of wire), which extraction and sign-off need; a port that took the pin's own
+# metal would leave its net without a wire. The gap is two rows, since the
+# core starts on a row; no row lies in it. The partitions' pins are all on M5
+# (vertical), so the offset in y leaves them on the top's tracks.
+set afe_gap 0.540
 
 # SCAN
 set lockup_master DLLx1_ASAP7_75t_R
@@ -65,6 +73,7 @@ set divider_inverter INVx3_ASAP7_75t_L
 set sram_clock_lead 80                       ;# SRAM clock ahead of its registers
 set scan_delay_cell BUFx4_ASAP7_75t_R       ;# delays scan_clk into the partitions
 set scan_delay_step 15
+set cfg_shift_lead 100                      ;# cfg_clk registers at most this far ahead of the mean in shift mode
 
 # REPAIR
 # The SRAM inputs need 50 ps of hold, which the SRAM's view gives. Hold
