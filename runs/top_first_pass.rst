@@ -16,8 +16,9 @@ routed run: 9.18 um, within the 12 um limit. The die is 587.52 x 103.68 um,
 5.67:1 against the requirement's 6:1. SRAMs 0 to 3 keep to the west of
 their slots and 4 to 7 to the east, which leaves the middle of the strip to
 the AXI slave, bridge, cfg_clk register and frame control beside the north
-ports. Final utilization by the plan's definition (own cells and SRAMs over
-the die less the partitions) was 51.3%.
+ports. Utilization by the plan's definition (own cells and SRAMs over the
+die less the partitions) was 51.3% on the first routed run and 52.0% at the
+final stage of the run in the table.
 
 The SRAM abstract is a run-time copy of the platform's LEF. Turned R90, the
 V4 pads on its M4 pins touched both the M4 obstruction and the rails, which

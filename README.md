@@ -15,25 +15,25 @@ in an SRAM and carries the AXI4-Lite configuration port. The lane
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commit given
-there or its parent for the RTL and flow.
+Figures come from the runs named in the last column: run records in `runs/`,
+or the synthesis at the commit given.
 
 | target | limit | lane `cdr_lane` | top `kabru_cdr` | run |
 |---|---|---|---|---|
-| core_clk setup WNS at SS | >= 0 | +15.3 ps (worst of all clocks) | see *Status* | lane: whole sign-off, 6f2e682 |
-| rx_clk setup WNS at SS | >= 0 | +15.3 ps (AFE input) | | lane: whole sign-off |
-| hold WNS, SS and FF, func and shift | >= 0 | +9.5 ps | | lane: whole sign-off |
-| AFE output setup / hold at the pin | 650 / 50 ps | +47 / +31 ps | | lane: whole sign-off |
-| core_clk insertion through the hierarchy | <= 595 ps | 153 to 161 ps in the lane | 480 ps, skew 80 ps (flow estimate) | top layout of 19:37 |
-| cfg_clk insertion from the core_clk port | <= 420 ps | | 294 to 299 ps (flow estimate) | top layout of 19:37 |
-| rx_clk skew per partition | <= 80 ps | 36 ps | | lane clock stage |
-| clock slew at TT | <= 60 ps | 29.2 ps | | lane: whole sign-off |
-| static IR drop | 0.75% lane, 1.75% top | 0.25% | | lane: whole sign-off |
-| utilization | 58% lane, 52% top | 57.3% | 51.8% at the final stage | flow reports |
+| core_clk setup WNS at SS | >= 0 | +15.3 ps (worst of all clocks) | +9.3 ps core_clk, +34.7 ps cfg_clk, +48.8 ps rx_clk (flow, final stage; whole sign-off not clean) | *Lane first pass* (whole sign-off), *Top first pass* |
+| rx_clk setup WNS at SS | >= 0 | +15.3 ps (AFE input) | | *Lane first pass* |
+| hold WNS, SS and FF, func and shift | >= 0 | +9.5 ps | +4.8 ps (flow, final stage) | *Lane first pass*, *Top first pass* |
+| AFE output setup / hold at the pin | 650 / 50 ps | +47 / +31 ps | | *Lane first pass* |
+| core_clk insertion through the hierarchy | <= 595 ps | 153 to 161 ps in the lane | 480 ps, skew 80 ps (flow estimate) | run record *Top first pass* |
+| cfg_clk insertion from the core_clk port | <= 420 ps | | 294 to 299 ps (flow estimate) | run record *Top first pass* |
+| rx_clk skew per partition | <= 80 ps | 36 ps | | *Lane first pass* |
+| clock slew at TT | <= 60 ps | 29.2 ps | | *Lane first pass* |
+| static IR drop | 0.75% lane, 1.75% top | 0.25% | | *Lane first pass* |
+| utilization | 58% lane, 52% top | 57.3% | 52.0% at the final stage | *Lane first pass*, *Top first pass* |
 | SLVT share of cells | <= 28% | 4.8% | 7.5% | synthesis, 94d482d |
 | cells | plan 24,000 / 13,000 | 14,630 (DFE_TAPS 8) | 13,264 and 8 SRAMs | synthesis, 94d482d |
 | words per rx_clk cycle, lowest lane | >= 1.0 | 1.0 | | bench workload run |
-| router DRC, LVS, DRC deck | clean | 0, pass, pass | | lane: whole sign-off |
+| router DRC, LVS, DRC deck | clean | 0, pass, pass | | *Lane first pass* |
 
 Per-stage figures are in `runs/runs.rst`, and each run that decided
 something has a record beside it.
@@ -47,15 +47,22 @@ Closed:
 - `DFE_TAPS` set to 8 from the first synthesis counts.
 - The lane through GDS, with a whole sign-off run in which every layout,
   timing and deck check passed.
-- The top placed, routed and merged to GDS on its designed floorplan.
+- The top placed, routed and merged to GDS on its designed floorplan, with
+  setup and hold met in the flow's own timing at the final stage.
+- The benches of both levels pass in CI (all ten runs).
 
 Open (each stands in `signoff/pending` or below):
 
-- Mutants: the benches caught 19 of 30 mutants and 11 of 20 in control
-  logic on the first draw, against 26 and 14. Survivors need better tests.
+- Mutants: on their first run the benches caught 20 of 30 mutants over the
+  lane and 16 of 20 in its control logic, and 19 of 30 and 11 of 20 over the
+  top, against 26 and 14. Survivors need better tests.
+- The top's whole sign-off stops on the names of its scan_clk delay cells,
+  lacks parasitics on the AFE nets that take the partitions' pin metal, and
+  misses the shift-mode port skew window by 18 ps.
 - Coverage has not been measured to its bar, and RTL freeze is not declared.
-- The top's whole sign-off run, the flat timing across the hierarchy on
-  final netlists, and `make signoff` are not finished.
+- The flat timing across the hierarchy and the other own checks on the final
+  databases, the scan shift simulation of the stitched top, and
+  `make signoff` are not finished.
 
 ## Using it
 
