@@ -32,7 +32,8 @@ or the synthesis at the commit given.
 | utilization | 58% lane, 52% top | 57.3% | 52.0% at the final stage | *Lane first pass*, *Top first pass* |
 | SLVT share of cells | <= 28% | 4.8% | 7.5% | synthesis, 94d482d |
 | cells | plan 24,000 / 13,000 | 14,630 (DFE_TAPS 8) | 13,264 and 8 SRAMs | synthesis, 94d482d |
-| words per rx_clk cycle, lowest lane | >= 1.0 | 1.0 | | bench workload run |
+| words per rx_clk cycle, lowest lane | >= 1.0 | 1.0 | | bench workload run, CI |
+| mutants caught, all / control | 85% / 70% | 86.7% / 90% | 86.7% / 75% | `.ci/run` on a fresh clone of 1829d88 |
 | router DRC, LVS, DRC deck | clean | 0, pass, pass | | *Lane first pass* |
 
 Per-stage figures are in `runs/runs.rst`, and each run that decided
@@ -49,13 +50,16 @@ Closed:
   timing and deck check passed.
 - The top placed, routed and merged to GDS on its designed floorplan, with
   setup and hold met in the flow's own timing at the final stage.
-- The benches of both levels pass in CI (all ten runs).
+- The benches of both levels pass in CI (all ten runs), and so does the
+  mutant check at both levels.
 
 Open (each stands in `signoff/pending` or below):
 
-- Mutants: on their first run the benches caught 20 of 30 mutants over the
-  lane and 16 of 20 in its control logic, and 19 of 30 and 11 of 20 over the
-  top, against 26 and 14. Survivors need better tests.
+- Mutant survivors: the benches catch 26 of 30 mutants and 18 of 20 in
+  control logic at the lane, and 26 of 30 and 15 of 20 at the top (bars 26
+  and 14). The survivors (among them a lock-window constant, the deskew
+  accept flag and one synchronizer's asynchronous set) still need directed
+  tests.
 - The top's whole sign-off stops on the names of its scan_clk delay cells,
   lacks parasitics on the AFE nets that take the partitions' pin metal, and
   misses the shift-mode port skew window by 18 ps.
