@@ -82,8 +82,10 @@ The record of this run is in *Lane first pass*.
 Top ``kabru_cdr``, first pass (lane views from the lane's final database)
 ------------------------------------------------------------------------
 
-Flow figures; the rx_clk column is the worst of the eight lane clocks at the
-top's own registers and ports.
+Flow figures of the last top run; the rx_clk column is the worst of the
+eight lane clocks. Before the tree the flow gives the partitions' clock pins
+an ideal latency, so the rx_clk figure at placement is not a real miss (see
+*Top first pass*).
 
 .. list-table::
    :header-rows: 1
@@ -98,50 +100,56 @@ top's own registers and ports.
      - cell area (um2)
      - utilization
    * - global placement
-     - +36.2
-     - +587.7
-     - -487.9
+     - +43.9
+     - +558.0
+     - -65.1
      -
      -
      -
-     - 2,596.0
+     - 2,599.8
      - 50.3%
    * - placement
-     - +46.6
-     - +575.2
-     - -487.9
+     - +48.8
+     - +542.3
+     - -65.1
      -
      -
      -
-     - 2,627.8
-     - 50.5%
+     - 2,623.6
+     - 50.4%
    * - clock tree and repair
-     - +12.7
-     - +182.5
-     - +48.8
-     - -12.8 (shift)
+     - +20.9
+     - +289.9
+     - +48.9
+     - -1.4 (shift, FF)
      -
      -
-     - 2,752.2
-     - 51.2%
+     - 2,760.5
+     - 51.3%
    * - global route
-     - +21.4
-     - +27.1
-     - +48.8
-     - -9.2 (shift)
+     - -2.3
+     - +200.7
+     - +48.9
+     - -4.3 (shift, FF)
      - 0
      -
-     - 2,873.3
-     - 52.0%
-   * - detailed route and final
-     - +9.3
-     - +34.7
+     - 2,824.9
+     - 51.7%
+   * - detailed route
+     - +22.0
+     - +197.3
      - +48.8
-     - +4.8
+     - -1.3 (shift, FF)
      - 0
      - 0
-     - 2,873.3
-     - 52.0%
-
-The rx_clk miss before the tree was the lane views' reset arc, described
-in *Top first pass*.
+     - 2,824.9
+     - 51.7%
+   * - ECO and final
+     - +22.0
+     - +197.3
+     - +48.8
+     - +8.9
+     - 0
+     - 0
+     - 2,824.7
+     - 51.7%

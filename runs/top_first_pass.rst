@@ -17,7 +17,7 @@ routed run: 9.18 um, within the 12 um limit. The die is 587.52 x 103.68 um,
 their slots and 4 to 7 to the east, which leaves the middle of the strip to
 the AXI slave, bridge, cfg_clk register and frame control beside the north
 ports. Utilization by the plan's definition (own cells and SRAMs over the
-die less the partitions) was 51.3% on the first routed run and 52.0% at the
+die less the partitions) was 51.3% on the first routed run and 51.7% at the
 final stage of the run in the table.
 
 The SRAM abstract is a run-time copy of the platform's LEF. Turned R90, the
@@ -60,7 +60,19 @@ free, so they timed the reset pin through the reset synchronizer's test
 bypass into every register, a setup of about 1.2 ns against rx_clk. The
 view constraints now leave that arc out, since test_mode keeps the bypass
 shut in functional mode, and the rebuilt views give the pin 249 to 325 ps.
-The top's clock stage then met rx_clk with +48.8 ps.
+The top's clock stage then met rx_clk with +48.9 ps.
+
+Before the tree the flow gives the partitions' clock pins an ideal network
+delay of 100 ps, while the lanes' views already count their own insertion
+into the setup of each AFE pin (277 ps at afe0_err[6]), so placement shows
+AFE inputs at -65 ps. Once the tree is built the same paths meet by
++48.8 ps.
+
+The last run met setup and hold at the final stage: core_clk +22.0 ps,
+cfg_clk +197.3 ps, rx_clk +48.8 ps and hold +8.9 ps after the ECO stage,
+which repaired the remaining shift-mode hold at FF (-1.3 ps after routing).
+Global routing converged to no overflow after three extra iterations
+(7 tracks short before the last), and detailed routing left no marker.
 
 Sign-off
 --------

@@ -466,8 +466,11 @@ proc remove_lane_scan_delay {} {
 # they launch against the tester's window at the top's mean arrival, early for
 # the inputs that they capture. Delay cells at the root of the partitions'
 # scan_clk branch are added or taken out, one at a time, while the worse of
-# the two sides gains.
-proc balance_lane_scan_clock {} {
+# the two sides gains. estimate is the command that brings the parasitics up
+# to date after each move (none on a routed database, whose extraction stands
+# and whose new nets, between cells that abut, are short). The number of
+# moves kept is left in ::lane_scan_moves.
+proc balance_lane_scan_clock {{estimate {estimate_parasitics -placement}}} {
   set block [ord::get_db_block]
   lassign [afe_shift_hold] out in
   set start [list $out $in]
@@ -478,7 +481,7 @@ proc balance_lane_scan_clock {} {
     } elseif {![remove_lane_scan_delay]} {
       break
     }
-    estimate_parasitics -placement
+    {*}$estimate
     lassign [afe_shift_hold] new_out new_in
     if {min($new_out, $new_in) <= min($out, $in)} {
       # No gain: the move is taken back
@@ -487,11 +490,35 @@ proc balance_lane_scan_clock {} {
       } else {
         add_lane_scan_delay
       }
-      estimate_parasitics -placement
+      {*}$estimate
       break
     }
     lassign [list $new_out $new_in] out in
   }
+  # The last cell's size then trims the delay by less than a whole cell
+  set net [[[$block findInst scan_clk_lanes_root] findITerm A] getNet]
+  set last [[$net getFirstOutput] getInst]
+  if {[string match scan_clk_lanes_delay_* [$last getName]]} {
+    set kept [[$last getMaster] getName]
+    set best $kept
+    set best_slack [expr {min($out, $in)}]
+    foreach master $::scan_delay_trims {
+      $last swapMaster [[ord::get_db] findMaster $master]
+      {*}$estimate
+      lassign [afe_shift_hold] trim_out trim_in
+      if {min($trim_out, $trim_in) > $best_slack + 0.5} {
+        set best $master
+        set best_slack [expr {min($trim_out, $trim_in)}]
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster $best]
+    {*}$estimate
+    lassign [afe_shift_hold] out in
+    if {$best ne $kept} {
+      incr moves
+    }
+  }
+  set ::lane_scan_moves $moves
   set count 0
   foreach inst [$block getInsts] {
     if {[string match scan_clk_lanes_delay_* [$inst getName]]} { incr count }

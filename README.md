@@ -20,16 +20,16 @@ or the synthesis at the commit given.
 
 | target | limit | lane `cdr_lane` | top `kabru_cdr` | run |
 |---|---|---|---|---|
-| core_clk setup WNS at SS | >= 0 | +15.3 ps (worst of all clocks) | +9.3 ps core_clk, +34.7 ps cfg_clk, +48.8 ps rx_clk (flow, final stage; whole sign-off not clean) | *Lane first pass* (whole sign-off), *Top first pass* |
+| core_clk setup WNS at SS | >= 0 | +15.3 ps (worst of all clocks) | +22.0 ps core_clk, +197.3 ps cfg_clk, +48.8 ps rx_clk (flow, final stage; whole sign-off not clean) | *Lane first pass* (whole sign-off), *Top first pass* |
 | rx_clk setup WNS at SS | >= 0 | +15.3 ps (AFE input) | | *Lane first pass* |
-| hold WNS, SS and FF, func and shift | >= 0 | +9.5 ps | +4.8 ps (flow, final stage) | *Lane first pass*, *Top first pass* |
+| hold WNS, SS and FF, func and shift | >= 0 | +9.5 ps | +8.9 ps (flow, final stage) | *Lane first pass*, *Top first pass* |
 | AFE output setup / hold at the pin | 650 / 50 ps | +47 / +31 ps | | *Lane first pass* |
 | core_clk insertion through the hierarchy | <= 595 ps | 153 to 161 ps in the lane | 480 ps, skew 80 ps (flow estimate) | run record *Top first pass* |
 | cfg_clk insertion from the core_clk port | <= 420 ps | | 294 to 299 ps (flow estimate) | run record *Top first pass* |
 | rx_clk skew per partition | <= 80 ps | 36 ps | | *Lane first pass* |
 | clock slew at TT | <= 60 ps | 29.2 ps | | *Lane first pass* |
 | static IR drop | 0.75% lane, 1.75% top | 0.25% | | *Lane first pass* |
-| utilization | 58% lane, 52% top | 57.3% | 52.0% at the final stage | *Lane first pass*, *Top first pass* |
+| utilization | 58% lane, 52% top | 57.3% | 51.7% at the final stage | *Lane first pass*, *Top first pass* |
 | SLVT share of cells | <= 28% | 4.8% | 7.5% | synthesis, 94d482d |
 | cells | plan 24,000 / 13,000 | 14,630 (DFE_TAPS 8) | 13,264 and 8 SRAMs | synthesis, 94d482d |
 | words per rx_clk cycle, lowest lane | >= 1.0 | 1.0 | | bench workload run, CI |
