@@ -233,4 +233,4 @@ test-check-floorplan:
 	grep -q 'scan_chains_broken .* FAIL' $(BUILD)/tests/check_floorplan_top_bad.txt
 	grep -q 'utilization_grown_pct .* FAIL' $(BUILD)/tests/check_floorplan_top_bad.txt
 
-FLOW_RESULTS = layout-lane
+FLOW_RESULTS = layout-lane layout-top
