@@ -111,7 +111,7 @@ foreach command {set_clock_uncertainty set_clock_latency set_clock_transition se
   proc ::partition_sdc::$command {args} { return }
 }
 
-# The port budgets' clock arrival needs no helper here
+# The port budgets' mean clock arrival is not needed here, so its script is not read
 proc ::partition_sdc::source {file} {
   variable skipped
   lappend skipped "source [file tail $file]"
