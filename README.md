@@ -63,6 +63,13 @@ Open (each stands in `signoff/pending` or below):
 - The top's whole sign-off stops on the names of its scan_clk delay cells,
   lacks parasitics on the AFE nets that take the partitions' pin metal, and
   misses the shift-mode port skew window by 18 ps.
+- The settle count's floor of 16 words is too low (review finding R6): with
+  another bench seed a sweeping lane filed one word sampled at the previous
+  monitor offset under the new one (578 hits where 576 were expected), because
+  about 14 words written before the offset change can still sit in the
+  elastic buffer. The floor must rise to about 32, or the count must start at
+  the first word written after the acknowledge. The committed bench runs seed
+  1 only, which does not show it.
 - Coverage has not been measured to its bar, and RTL freeze is not declared.
 - The flat timing across the hierarchy and the other own checks on the final
   databases, the scan shift simulation of the stitched top, and
