@@ -104,13 +104,14 @@ set_max_delay 888.9 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # SCAN CHAIN
-# scan_in reaches the scan input of the first flop of a chain, which only
-# shift mode uses, so it is timed against core_clk under the bound above.
+# scan_in reaches the partitions' scan_in pins (an rx_clk flop in the view)
+# and scan inputs of the top's first flops, which only shift mode uses, so it
+# is timed against core_clk under the bound above.
 set_input_delay -clock core_clk 0 [get_ports scan_in*]
-# The chains' lockup latches feed scan inputs of the top's flops and the
-# partitions' scan_in pins, which only shift mode uses, because functional
-# mode holds scan_en at 0. They are bounded like the scan ports. The latches
-# exist once the chains are stitched after placement.
+# The chains' lockup latches feed only scan inputs of the top's flops, which
+# functional mode never selects because it holds scan_en at 0. They are bounded
+# like the scan ports. The latches exist once the chains are stitched after
+# placement.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches] > 0} {
   set_max_delay 888.9 -ignore_clock_latency -from $lockup_latches

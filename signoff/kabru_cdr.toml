@@ -62,11 +62,11 @@ modes = ["shift"]
 input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
 
-# The AFE ports, rx_clk and rx_rst_n of each lane take the partition's pin
-# metal at the die edge, and no row lies under a partition for a cell.
+# Each AFE port, rx_clk and rx_rst_n reaches its partition's pin by one M5
+# wire from the die edge, with no top cell, since no row lies under a partition.
 [[timing.analog_port]]
 name = ["afe*", "rx_clk*", "rx_rst_n*"]
-reason = "each is the partition's own pin at the die edge, and the partition's own sign-off holds a buffer at each of these pins"
+reason = "each is one M5 wire from the die edge straight to the partition's pin, with no top cell, and the partition's own sign-off holds a buffer at each of these pins"
 
 # CROSSINGS
 [[crossing]]
@@ -112,10 +112,10 @@ reason = "the partition's core-side outputs to core_clk registers; scan_clk is s
 
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_*"]
+from = ["scan_in"]
 to = ["u_lane*.scan_in"]
 modes = ["func"]
-reason = "scan path into the partition's first rx_clk flop, used only in shift mode: functional mode holds scan_en at 0, and the SDC bounds the path to one core period"
+reason = "scan path from the port into the partition's first rx_clk flop, used only in shift mode; functional mode holds scan_en at 0, and the SDC bounds scan_in to one core period"
 
 # STRUCTURE
 [[allow]]
@@ -127,6 +127,11 @@ reason = "every response is OKAY or SLVERR, so the low bit is always 0"
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32 bits wide and the byte offset within a word is ignored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch between the top's cfg_clk and core_clk segments of a scan chain, transparent while the earlier segment's clock is low"
 
 # SCAN
 [[inserted]]
