@@ -65,6 +65,7 @@ def main():
         arrivals = defaultdict(lambda: defaultdict(list))
         generators = []
         extremes = {}
+        latest = {}
         macros = defaultdict(list)
         for clock, scope, role, middle, late, pin in tagged(lines, "CLOCK_ARRIVAL"):
             if role == "macro":
@@ -76,6 +77,7 @@ def main():
                 continue
             low, high = extremes.get(clock, ((float("inf"), ""), (float("-inf"), "")))
             extremes[clock] = (min(low, (float(middle), pin)), max(high, (float(middle), pin)))
+            latest[clock] = max(latest.get(clock, float("-inf")), float(late))
         untimed = tagged(lines, "CLOCK_UNTIMED")
         if untimed:
             problems.append(f"{corner}: {len(untimed)} register clock pins have no arrival, such as {untimed[0][1]}")
@@ -99,7 +101,11 @@ def main():
         for clock in (args.core_clock, args.cfg_clock):
             if clock in extremes:
                 (low, low_pin), (high, high_pin) = extremes[clock]
-                print(f"{corner}: {clock} earliest {low:.1f} ps at {low_pin}, latest {high:.1f} ps at {high_pin}")
+                print(f"{corner}: {clock} earliest {low:.1f} ps at {low_pin}, latest {high:.1f} ps at {high_pin} "
+                      f"(late arrival at most {latest[clock]:.1f} ps)")
+        for clock, count in tagged(lines, "CLOCK_BLOCKED"):
+            if int(count) and (clock in (args.core_clock, args.cfg_clock) or fnmatch.fnmatch(clock, args.rx_clocks)):
+                print(f"{corner}: {count} register clock pins in the fanout of {clock} are not reached by it here")
 
         # CORE CLOCK
         # The cfg_clk divider is clocked on an early tap so that cfg_clk

@@ -55,13 +55,37 @@ dict for {cell clock} $generators {
   puts "CLOCK_GENERATOR $cell $clock"
 }
 
+# Early and late arrival of one clock's rising edge at a pin
+proc clock_arrival {pin clock} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  set head "([get_full_name $clock] ^) r "
+  set at [string first $head $text]
+  if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+# The register list of a clock ignores case analysis, so a pin is taken only
+# where the clock reaches it. A pin's own arrival is the worst over its clocks,
+# so a pin that several clocks reach is read clock by clock.
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
   set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
+  set blocked 0
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set reaching [lsort -unique [lmap other [get_property $pin clocks] {get_full_name $other}]]
+    if {$name ni $reaching} {
+      incr blocked
+      continue
+    }
     set cell [get_cells -of_objects $pin]
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
+    if {[llength $reaching] == 1} {
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+    } else {
+      lassign [clock_arrival $pin $clock] early late
+    }
     if {![string is double -strict $early] || ![string is double -strict $late]} {
       puts "CLOCK_UNTIMED $name [get_full_name $pin]"
       continue
@@ -76,5 +100,6 @@ foreach clock [all_clocks] {
     puts [format "CLOCK_ARRIVAL %s %s %s %.2f %.2f %s" $name [scope_of [get_full_name $pin]] $role \
       [expr {($early + $late) / 2.0 - $edge}] [expr {$late - $edge}] [get_full_name $pin]]
   }
+  puts "CLOCK_BLOCKED $name $blocked"
 }
 puts "CLOCK_DONE $corner"

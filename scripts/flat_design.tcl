@@ -116,6 +116,24 @@ proc check_annotation {} {
   puts "FLAT_UNANNOTATED [llength $missing] [lrange $missing 0 4]"
 }
 
+# The top's constraints see each partition as a timing view, whose arcs can
+# be disabled as a whole. A flat partition has no such arcs, and the case
+# analysis inside it does what the view could not, so the command is dropped
+# for it and listed.
+proc view_only_arcs {objects} {
+  set kept {}
+  foreach object $objects {
+    if {[catch {sta::object_type $object} type] == 0 && $type eq "Instance"
+        && [get_property $object is_hierarchical]
+        && [get_property $object ref_name] eq $::flat_partition} {
+      puts "FLAT_VIEW_ARCS_SKIPPED [get_full_name $object]"
+    } else {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
+
 # Reads libraries, netlists, parasitics and constraints. With propagated
 # clocks the constraints are read as after the clock tree, so port budgets
 # count from the tree's mean arrival.
@@ -164,6 +182,15 @@ proc load_flat_design {} {
   # CONSTRAINTS
   if {$propagated} {
     set ::clock_tree_built 1
+  }
+  set ::flat_partition $partition
+  rename ::set_disable_timing {}
+  proc ::set_disable_timing {args} {
+    set objects [lindex $args end]
+    set kept [view_only_arcs $objects]
+    if {[llength $kept] > 0 || [llength $objects] == 0} {
+      ::sta::set_disable_timing {*}[lrange $args 0 end-1] $kept
+    }
   }
   if {[catch {read_sdc [readable [setting FLAT_SDC]]} message]} {
     stop_run "constraints [setting FLAT_SDC]: $message"

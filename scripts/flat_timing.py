@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+from collections import defaultdict
 
 from flat_run import (RunError, add_design_arguments, annotation_problems, caveat, check_inputs, finish,
                       mode_files, run_tool, tagged)
@@ -17,6 +18,7 @@ def main():
 
     problems = []
     rows = []
+    dead_ends = []
     try:
         modes = mode_files(args.mode)
         partition_modes = mode_files(args.partition_mode)
@@ -38,6 +40,7 @@ def main():
                 if not found:
                     problems.append(f"{mode} {corner}: no timed endpoint")
                 rows += found
+                dead_ends += tagged(lines, "FLAT_DEAD_END")
     except RunError as error:
         problems.append(str(error))
 
@@ -51,6 +54,13 @@ def main():
               f"{int(failing):8d} {int(endpoints):9d}")
         if float(wns) < 0:
             failures.append(f"{mode} {corner} {check} {clock}")
+    cut = defaultdict(list)
+    for mode, corner, check, pin, slack in dead_ends:
+        cut[(mode, corner, check)].append((float(slack), pin))
+    for (mode, corner, check), ends in cut.items():
+        slack, pin = min(ends)
+        print(f"not judged: {mode} {corner} {check}, {len(ends)} endpoints whose every arc is cut by case analysis, "
+              f"the worst {slack:.1f} ps at {pin}")
     for failure in failures:
         print(f"FAIL {failure}: negative slack")
     finish(failures, problems, caveat(args, args.ideal_clocks))

@@ -6,6 +6,27 @@ if {[catch {load_flat_design} message]} {
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
 
+# An input whose every arc is cut by case analysis ends a path in the timer
+# when an exception names only the path's start, as a reset port's bound does
+# at a reset bypass in functional mode. Nothing is captured there, so such an
+# endpoint is listed and not judged.
+proc dead_end {pin} {
+  if {[$pin is_top_level_port]} {
+    return 0
+  }
+  set cell [$pin instance]
+  set edges 0
+  foreach edge [get_timing_edges -of_objects $cell] {
+    if {[$edge from_pin] eq $pin} {
+      if {![$edge is_disabled_constant]} {
+        return 0
+      }
+      incr edges
+    }
+  }
+  return [expr {$edges > 0}]
+}
+
 # WORST AND TOTAL SLACK BY ENDPOINT CLOCK
 # One path per endpoint, so the total counts every failing endpoint once.
 foreach side {max min} check {setup hold} {
@@ -19,6 +40,11 @@ foreach side {max min} check {setup hold} {
     set name [expr {$clock eq "" ? "no_clock" : [get_full_name $clock]}]
     set slack [get_property $path slack]
     if {![string is double -strict $slack]} {
+      continue
+    }
+    set endpoint [get_property $path endpoint]
+    if {$clock eq "" && [sta::object_type $endpoint] eq "Pin" && [dead_end $endpoint]} {
+      puts [format "FLAT_DEAD_END %s %s %s %s %.2f" $mode $corner $check [get_full_name $endpoint] $slack]
       continue
     }
     dict incr endpoints $name

@@ -49,6 +49,12 @@ def main():
             bits = tagged(lines, "GRAY_BIT")
             if not bits:
                 problems.append(f"{corner}: no first stage of a synchronizer is fed by a register named {args.launch}")
+            launches = {words[1] for words in bits}
+            launches |= {word for words in tagged(lines, "GRAY_PROBLEM") for word in words}
+            unmeasured = sorted({words[0] for words in tagged(lines, "GRAY_REGISTER")} - launches)
+            if unmeasured:
+                problems.append(f"{corner}: {len(unmeasured)} registers named {args.launch} feed no synchronizer "
+                                f"first stage, such as {unmeasured[0]}")
             results.append((corner, bits))
     except RunError as error:
         problems.append(str(error))

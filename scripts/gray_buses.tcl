@@ -78,5 +78,11 @@ foreach flop [get_cells -hierarchical $first_stage_pattern] {
   puts [format "GRAY_BIT %s %s %.2f %.2f" [get_full_name $flop] [get_full_name $launch] $delay \
     [expr {$latency + $delay}]]
 }
+# Every Gray register must reach a first stage, or a bus went unmeasured
+foreach cell [get_cells -hierarchical $launch_pattern] {
+  if {[cell_pin $cell CLK] ne ""} {
+    puts "GRAY_REGISTER [get_full_name $cell]"
+  }
+}
 puts "GRAY_FOUND $found"
 puts "GRAY_DONE $corner"

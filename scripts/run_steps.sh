@@ -5,11 +5,12 @@ logs=$1
 shift
 mkdir -p "$logs"
 make_command=${MAKE:-make}
+prefix=${STEP_PREFIX:-ci-}
 
 run_group() {
   for step in $1; do
     start=$(date +%s)
-    if $make_command --no-print-directory "ci-$step" > "$logs/$step.log" 2>&1 < /dev/null; then
+    if $make_command --no-print-directory "$prefix$step" > "$logs/$step.log" 2>&1 < /dev/null; then
       verdict=PASS
     else
       verdict=FAIL
@@ -20,7 +21,8 @@ run_group() {
   done
 }
 
-# Each argument is a group of steps (step S is the target ci-S). The groups run
+# Each argument is a group of steps (step S is the target ci-S, or the
+# prefix in STEP_PREFIX and S). The groups run
 # side by side and the steps of a group in order. A step runs even after an
 # earlier one failed, so that one failure does not hide another.
 rm -f "$logs"/*.result

@@ -31,7 +31,12 @@ class Connectivity:
                     self.parent[self.find(left)] = self.find(right)
         self.loads = defaultdict(list)
         self.nets = {}
+        self.buffered = {}
         for instance in module.instances:
+            if instance.cell not in modules and buffer_kind(instance.cell) == "buffer":
+                source, out = self.pin_net(instance, "A"), self.pin_net(instance, "Y")
+                if source is not None and out is not None:
+                    self.buffered[out] = source
             for pin, bits in instance.pins.items():
                 if self.is_output(instance, pin, modules):
                     continue
@@ -69,6 +74,21 @@ class Connectivity:
             return None
         return self.find(bits[0])
 
+    def unbuffered(self, net):
+        seen = set()
+        while net in self.buffered and net not in seen:
+            seen.add(net)
+            net = self.buffered[net]
+        return net
+
+    def tied_to_data(self, instance):
+        """A scan input left on its own data input, perhaps behind buffers
+        that hold repair added, is no link of a chain."""
+        scan_net = self.pin_net(instance, "SI")
+        data_net = self.pin_net(instance, "D")
+        return scan_net is not None and data_net is not None and \
+            self.unbuffered(scan_net) == self.unbuffered(data_net)
+
 
 def buffer_kind(cell):
     if re.match(r"(INV|CKINV)", cell):
@@ -95,6 +115,7 @@ class Tracer:
         """Chain elements reached from a net through buffers and inverters."""
         connectivity = self.of(module_name)
         found = []
+        tied = []
         seen = set()
         pending = [(net, 0)]
         while pending:
@@ -112,8 +133,9 @@ class Tracer:
                     if pin == self.scan_input:
                         found.append(("partition", instance, inversions))
                 elif cell.startswith("SDF") and pin == "SI":
-                    # A scan input still tied to its own data input is no link
-                    if connectivity.pin_net(instance, "D") != current:
+                    if connectivity.tied_to_data(instance):
+                        tied.append(("flop", instance, inversions))
+                    else:
                         found.append(("flop", instance, inversions))
                 elif re.match(r"D[LH]Lx", cell) and pin == "D":
                     found.append(("latch", instance, inversions))
@@ -121,7 +143,10 @@ class Tracer:
                     out = connectivity.pin_net(instance, "Y")
                     if out is not None:
                         pending.append((out, inversions + (buffer_kind(cell) == "inverter")))
-        return found
+        # A flop whose data input is the chain net itself (the cfg_clk divider
+        # after the phase sample) looks tied, yet shifts like any link. It is
+        # taken only where the chain goes on nowhere else.
+        return found or tied
 
     def trace(self, module_name, start_net, prefix=""):
         """Follows one chain from a net to an output port: returns the flops
@@ -176,21 +201,22 @@ class Tracer:
         return self.partitions[cell]
 
 
-def scan_flop_counts(tracer, module_name):
+def scan_flops(tracer, module_name, prefix=""):
     """Scan flops under a module, through its partitions: those whose scan
     input is stitched, and those left with it tied to their own data input."""
     connectivity = tracer.of(module_name)
-    stitched = tied = 0
+    stitched = set()
+    tied = set()
     for instance in tracer.modules[module_name].instances:
         if instance.cell in tracer.modules:
-            inner = scan_flop_counts(tracer, instance.cell)
-            stitched += inner[0]
-            tied += inner[1]
+            inner = scan_flops(tracer, instance.cell, f"{prefix}{instance.name}/")
+            stitched |= inner[0]
+            tied |= inner[1]
         elif instance.cell.startswith("SDF"):
-            if connectivity.pin_net(instance, "SI") == connectivity.pin_net(instance, "D"):
-                tied += 1
+            if connectivity.tied_to_data(instance):
+                tied.add(prefix + instance.name)
             else:
-                stitched += 1
+                stitched.add(prefix + instance.name)
     return stitched, tied
 
 
@@ -297,12 +323,13 @@ def main():
             problems.append(f"chain from {chain_input} holds no flop")
             continue
         chains.append((chain_input, chain_output, flops, inversions))
-    stitched, tied = scan_flop_counts(tracer, args.top)
-    on_chains = sum(len(flops) for _, _, flops, _ in chains)
-    print(f"scan flops: {on_chains} on the chains, {stitched} stitched, {tied} with the scan input tied to D "
-          "(left off the chains)")
-    if not problems and on_chains != stitched:
-        problems.append(f"{stitched - on_chains} stitched scan flops lie on no chain")
+    stitched, tied = scan_flops(tracer, args.top)
+    on_chains = {flop for _, _, flops, _ in chains for flop in flops}
+    print(f"scan flops: {len(on_chains)} on the chains, {len(stitched)} stitched, {len(tied)} with the scan input "
+          f"tied to D, of which {len(tied & on_chains)} shift on a chain all the same")
+    if not problems and stitched - on_chains:
+        problems.append(f"{len(stitched - on_chains)} stitched scan flops lie on no chain, "
+                        f"such as {sorted(stitched - on_chains)[0]}")
     if problems:
         stop(problems)
 
