@@ -140,6 +140,33 @@ test-scripts:
 .PHONY: all
 all: synth-lane synth-top counts equivalence-lane $(FLOW_RESULTS)
 
+# SIGN-OFF
+# Outside CI: rebuilds both levels from synthesis to GDS and views, runs the
+# whole sign-off of the lane and then of the top, each recorded in
+# runs/signoff.csv, and then the own checks on the final databases. The top
+# needs the lane's passing run, so the steps run in this order. A step whose
+# build fails does not run on an older database, since each step makes its
+# inputs first.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LOGS  = $(BUILD)/signoff-steps
+SIGNOFF_STEPS = "layout signoff-lane signoff-top checks"
+
+.PHONY: signoff so-layout so-signoff-lane so-signoff-top so-checks
+signoff:
+	@STEP_PREFIX=so- MAKE='$(MAKE)' bash scripts/run_steps.sh $(SIGNOFF_LOGS) $(SIGNOFF_STEPS)
+
+so-layout:
+	$(MAKE) --no-print-directory all
+
+so-signoff-lane: layout-lane
+	$(SIGNOFF) run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(LANE)
+
+so-signoff-top: layout-lane layout-top
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(TOP)
+
+so-checks: layout-lane layout-top
+	$(MAKE) --no-print-directory -k checks
+
 # CONTINUOUS INTEGRATION
 CI_LOGS = $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
