@@ -80,7 +80,9 @@ covers it. Bench runs are named by their plusargs.
        counted under the new one, about 400 samples a step.
      - medium
      - Level statistics are blanked after each offset change until the
-       handshake acknowledge and at least 16 settle words.
+       handshake acknowledge and at least 32 settle words. The plan's floor of
+       16 let one word sampled at the old offset through after a frame
+       release, which leaves up to 16 words in the elastic buffer.
      - run ``test=hist`` with an AFE model that applies the offset with
        latency, checked against the reference model
    * - R7

@@ -492,7 +492,11 @@ acknowledge of the resent values and ``SETTLE`` words.
 With ``SWEEP_EN`` set and the sequencer in TRACK, the monitor offset steps
 through 0 to 63 and wraps, staying ``DWELL`` periods at each. After each offset
 change level statistics are blanked until the handshake that carried the new
-offset is acknowledged and ``SETTLE`` words (at least 16) have been presented.
+offset is acknowledged and ``SETTLE`` words (at least 32) have been presented.
+The floor covers the 16 words that the elastic buffer can hold when the
+acknowledge returns, since a frame release can leave it nearly full, and 16
+more for the AFE, which must apply a new offset within 8 rx_clk cycles of
+its pins, and for the capture and synchronizer stages.
 With ``SWEEP_EN`` clear the offset is ``MON_OFFSET`` and level statistics run
 whenever the sequencer is in TRACK.
 
@@ -563,8 +567,8 @@ depends on it.
    * - 0x05
      - STATS_CFG
      - RW
-     - 0x0110_0040
-     - [9:0] PERIOD, [23:16] SETTLE, [27:24] DWELL; PERIOD and SETTLE below 16 act as 16, DWELL 0 acts as 1
+     - 0x0120_0040
+     - [9:0] PERIOD, [23:16] SETTLE, [27:24] DWELL; PERIOD below 16 acts as 16, SETTLE below 32 as 32, DWELL 0 as 1
    * - 0x06
      - MON_OFFSET
      - RW

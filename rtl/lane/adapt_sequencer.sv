@@ -8,7 +8,7 @@ module adapt_sequencer (
   input  logic        sweep_en,
   input  logic [5:0]  offset_setting,
   input  logic [15:0] step_words,
-  input  logic [7:0]  settle,             // 16 or more
+  input  logic [7:0]  settle,             // 32 or more
   input  logic [3:0]  dwell,              // 1 or more
 
   // lane events

@@ -28,7 +28,7 @@ module lane_regs #(
   output logic [3:0]            elevel_step,
   output logic [15:0]           step_words,
   output logic [9:0]            period,           // 16 or more
-  output logic [7:0]            settle,           // 16 or more
+  output logic [7:0]            settle,           // 32 or more
   output logic [3:0]            dwell,            // 1 or more
   output logic [5:0]            offset_setting,
 
@@ -152,7 +152,7 @@ module lane_regs #(
       step_field <= 16'h2222;
       step_words <= 16'h1000;
       period_field <= 10'h40;
-      settle_field <= 8'h10;
+      settle_field <= 8'h20;
       dwell_field <= 4'h1;
       offset_setting <= '0;
     end else if (write_accepted) begin
@@ -194,7 +194,7 @@ module lane_regs #(
   assign thresh_step = step_limit(step_field[11:8]);
   assign elevel_step = step_limit(step_field[15:12]);
   assign period = period_field < 10'd16 ? 10'd16 : period_field;
-  assign settle = settle_field < 8'd16 ? 8'd16 : settle_field;
+  assign settle = settle_field < 8'd32 ? 8'd32 : settle_field;
   assign dwell = dwell_field == 4'd0 ? 4'd1 : dwell_field;
 
   // WEIGHT WRITES
