@@ -210,6 +210,35 @@ growth that repair adds. The channel width follows from the top's target and
 is at most 12 um. The figures of the first synthesis and placement are in
 ``runs/``.
 
+At RTL freeze the outlines are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells after the scan swap
+     - growth allowed
+     - area needed at the target
+     - die
+     - die area
+   * - ``cdr_lane``
+     - 2,752.3 um2
+     - 12%
+     - 5,314.8 um2 of core at 58%
+     - 73.872 x 75.600 um
+     - 5,584.7 um2
+   * - ``kabru_cdr``
+     - 2,401.9 um2 and 5,617.9 um2 of SRAM
+     - 20%
+     - 16,346.5 um2 beside the partitions at 52%
+     - 590.976 x 104.220 um
+     - 61,591.5 um2
+
+The lane's core is rounded up to whole sites and rows (5,345.8 um2). The
+top's width is eight partition widths, and its height adds a channel of
+8.91 um and the SRAM strip to the partitions, which leaves 16,594.6 um2 beside
+them, so the die is 5.67:1.
+
 Layers: partitions route signals on M1 to M5 and bring their supply pins out
 on M5. The top routes signals on M1 to M7 and carries power on M8 and M9,
 stepping down to the partitions' M5 pins. The R90 SRAMs' M4 rails run north to
