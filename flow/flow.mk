@@ -24,7 +24,7 @@ TOP_SHIFT_SDC ?= constraints/$(TOP).shift.sdc
 LANE_EDITS ?=
 VIEW_CORNERS = ss tt ff
 
-FLOW_COMMON = $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
+FLOW_COMMON = $(filter-out flow/common/picture.tcl flow/common/pin_order.tcl,$(wildcard flow/common/*.tcl))
 LANE_SETUP  = flow/cdr_lane/setup.tcl $(FLOW_COMMON)
 TOP_SETUP   = flow/kabru_cdr/setup.tcl flow/kabru_cdr/common.tcl tools/layout_hooks.tcl $(FLOW_COMMON)
 
@@ -107,7 +107,8 @@ $(LANE_ROUTE)/eco.odb $(LANE_ROUTE)/eco.def &: $(LANE_ROUTE)/route.odb $(LANE_MO
     flow/cdr_lane/eco.tcl $(LANE_SETUP)
 	$(call run_stage,$(lane_env),flow/cdr_lane/eco.tcl,$(LANE_ROUTE),eco)
 
-$(LANE_FINAL)/$(LANE).odb $(LANE_FINAL)/$(LANE).def $(LANE_FINAL)/$(LANE).v &: $(LANE_ROUTE)/eco.odb $(LANE_MODES) \
+$(LANE_FINAL)/$(LANE).odb $(LANE_FINAL)/$(LANE).def $(LANE_FINAL)/$(LANE).v $(LANE_FINAL)/$(LANE).spef &: \
+    $(LANE_ROUTE)/eco.odb $(LANE_MODES) \
     flow/cdr_lane/final.tcl $(LANE_SETUP)
 	$(call run_stage,$(lane_env),flow/cdr_lane/final.tcl,$(LANE_FINAL),final)
 
@@ -143,7 +144,7 @@ eco-top: $(TOP_ROUTE)/eco.odb
 final-top: $(TOP_FINAL)/$(TOP).odb
 gds-top: $(TOP_FINAL)/$(TOP).gds
 picture-top: $(TOP_PLACE)/place.png $(TOP_FINAL)/$(TOP).png
-layout-top: gds-top picture-top
+layout-top: gds-top picture-top views-top
 
 TOP_VIEWS = $(LANE_VIEWS)/$(LANE).lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/$(LANE).$(corner).lib)
 TOP_MODES = $(TOP_FLOW_SDC) $(TOP_SHIFT_SDC)
@@ -234,3 +235,99 @@ test-check-floorplan:
 	grep -q 'utilization_grown_pct .* FAIL' $(BUILD)/tests/check_floorplan_top_bad.txt
 
 FLOW_RESULTS = layout-lane layout-top
+
+# TOP VIEWS
+# As the lane's: the abstract and each corner's timing view in a session of
+# its own, from the final database. Each corner reads the lane's view of the
+# same corner.
+TOP_VIEWS_DIR  = $(TOP_LAYOUT)/views
+TOP_VIEW_SDC  ?= constraints/$(TOP).view.sdc
+LANE_PINS     ?= $(LANE_VIEWS)/$(LANE).pins.txt
+TOP_PINS      ?= $(TOP_VIEWS_DIR)/$(TOP).pins.txt
+TOP_VIEW_SETUP = flow/kabru_cdr/views.tcl flow/kabru_cdr/setup.tcl $(FLOW_COMMON)
+top_view_env   = $(top_env) TOP_VIEWS_DIR=$(TOP_VIEWS_DIR)
+
+.PHONY: views-top pins-lane pins-top handoff-lane handoff-top handoff
+views-top: $(TOP_VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS_DIR)/$(TOP).$(corner).lib) \
+  $(TOP_PINS)
+
+$(TOP_VIEWS_DIR)/$(TOP).lef: $(TOP_FINAL)/$(TOP).odb $(TOP_VIEW_SETUP)
+	$(call run_stage,$(top_view_env) VIEW_KIND=lef,flow/kabru_cdr/views.tcl,$(TOP_VIEWS_DIR),abstract)
+
+$(TOP_VIEWS_DIR)/$(TOP).%.lib: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).spef $(TOP_VIEW_SDC) \
+    $(LANE_VIEWS)/$(LANE).%.lib $(TOP_VIEW_SETUP)
+	$(call run_stage,$(top_view_env) VIEW_KIND=lib VIEW_CORNER=$* VIEW_SDC=$(TOP_VIEW_SDC),flow/kabru_cdr/views.tcl,$(TOP_VIEWS_DIR),timing_$*)
+
+# PIN ORDER
+# Every signal pin of a final database by edge, in order along it. The
+# writer fails on a pin that is not on the die's edge.
+PIN_ORDER_CASE ?= tests/cases/pin_order_off_edge.def
+pin_order_env = FLOW_HOME=$(FLOW_HOME) PINS_SOURCE=$(1) PINS_OUT=$(2)
+
+pins-lane: $(LANE_PINS)
+pins-top: $(TOP_PINS)
+
+$(LANE_PINS): $(LANE_FINAL)/$(LANE).odb flow/common/pin_order.tcl flow/common/platform.tcl flow/common/checks.tcl
+	$(call run_stage,$(call pin_order_env,$<,$@),flow/common/pin_order.tcl,$(@D),pin_order)
+
+$(TOP_PINS): $(TOP_FINAL)/$(TOP).odb flow/common/pin_order.tcl flow/common/platform.tcl flow/common/checks.tcl
+	$(call run_stage,$(call pin_order_env,$<,$@),flow/common/pin_order.tcl,$(@D),pin_order)
+
+.PHONY: test-pin-order
+test-pin-order:
+	@mkdir -p $(BUILD)/tests
+	@rm -f $(BUILD)/tests/pin_order_off_edge.pins.txt
+	! $(call pin_order_env,$(PIN_ORDER_CASE),$(BUILD)/tests/pin_order_off_edge.pins.txt) \
+	  $(PNR) -exit flow/common/pin_order.tcl > $(BUILD)/tests/pin_order_off_edge.log 2>&1
+	grep -q 'pin stray on M5 .* is off the die edge' $(BUILD)/tests/pin_order_off_edge.log
+	grep -q 'pin unplaced is not placed' $(BUILD)/tests/pin_order_off_edge.log
+	test ! -e $(BUILD)/tests/pin_order_off_edge.pins.txt
+
+# HAND-OFF
+# Each level's set for chip integration, copied from where its stage wrote it
+HANDOFF      = $(BUILD)/handoff
+LANE_HANDOFF = $(HANDOFF)/$(LANE)
+TOP_HANDOFF  = $(HANDOFF)/$(TOP)
+handoff_views = lef $(addsuffix .lib,$(VIEW_CORNERS))
+handoff_set   = $(addprefix $(1)/$(2).,gds v spef $(handoff_views) func.sdc shift.sdc pins.txt)
+
+handoff-lane: $(call handoff_set,$(LANE_HANDOFF),$(LANE))
+handoff-top: $(call handoff_set,$(TOP_HANDOFF),$(TOP))
+handoff: handoff-lane handoff-top
+
+define handoff_copy
+	@mkdir -p $(@D)
+	cp $< $@
+endef
+
+$(addprefix $(LANE_HANDOFF)/$(LANE).,gds v spef): $(LANE_HANDOFF)/%: $(LANE_FINAL)/%
+	$(handoff_copy)
+
+$(addprefix $(LANE_HANDOFF)/$(LANE).,$(handoff_views)): $(LANE_HANDOFF)/%: $(LANE_VIEWS)/%
+	$(handoff_copy)
+
+$(LANE_HANDOFF)/$(LANE).func.sdc: $(LANE_FLOW_SDC)
+	$(handoff_copy)
+
+$(LANE_HANDOFF)/$(LANE).shift.sdc: $(LANE_SHIFT_SDC)
+	$(handoff_copy)
+
+$(LANE_HANDOFF)/$(LANE).pins.txt: $(LANE_PINS)
+	$(handoff_copy)
+
+$(addprefix $(TOP_HANDOFF)/$(TOP).,gds v spef): $(TOP_HANDOFF)/%: $(TOP_FINAL)/%
+	$(handoff_copy)
+
+$(addprefix $(TOP_HANDOFF)/$(TOP).,$(handoff_views)): $(TOP_HANDOFF)/%: $(TOP_VIEWS_DIR)/%
+	$(handoff_copy)
+
+$(TOP_HANDOFF)/$(TOP).func.sdc: $(TOP_FLOW_SDC)
+	$(handoff_copy)
+
+$(TOP_HANDOFF)/$(TOP).shift.sdc: $(TOP_SHIFT_SDC)
+	$(handoff_copy)
+
+$(TOP_HANDOFF)/$(TOP).pins.txt: $(TOP_PINS)
+	$(handoff_copy)
+
+FLOW_RESULTS += handoff
