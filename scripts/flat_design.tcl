@@ -134,6 +134,15 @@ proc view_only_arcs {objects} {
   return $kept
 }
 
+proc inside_partition {name} {
+  foreach lane $::flat_lanes {
+    if {[string first "$lane/" $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Reads libraries, netlists, parasitics and constraints. With propagated
 # clocks the constraints are read as after the clock tree, so port budgets
 # count from the tree's mean arrival.
@@ -192,7 +201,34 @@ proc load_flat_design {} {
       ::sta::set_disable_timing {*}[lrange $args 0 end-1] $kept
     }
   }
-  if {[catch {read_sdc [readable [setting FLAT_SDC]]} message]} {
+  # The top's port budgets count from the mean clock arrival at the top's own
+  # registers, which is what sign-off measures with the partitions as views.
+  # Flat, the partitions' registers would join that mean and move it by the
+  # partitions' own insertion, so they are left out of the registers that the
+  # constraints' arrival helpers see while the top's SDC is read.
+  set ::flat_lanes $lanes
+  set wrapped {}
+  foreach command {::all_registers ::sta::all_registers} {
+    if {[info commands $command] ne ""} {
+      rename $command ${command}_of_design
+      proc $command {args} [format {
+        set found {}
+        foreach object [%s_of_design {*}$args] {
+          if {![inside_partition [get_full_name $object]]} {
+            lappend found $object
+          }
+        }
+        return $found
+      } $command]
+      lappend wrapped $command
+    }
+  }
+  set failed [catch {read_sdc [readable [setting FLAT_SDC]]} message]
+  foreach command $wrapped {
+    rename $command {}
+    rename ${command}_of_design $command
+  }
+  if {$failed} {
     stop_run "constraints [setting FLAT_SDC]: $message"
   }
   set partition_sdc [setting FLAT_PARTITION_SDC none]
