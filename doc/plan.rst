@@ -229,15 +229,15 @@ At RTL freeze the outlines are:
      - 5,584.7 um2
    * - ``kabru_cdr``
      - 2,401.9 um2 and 5,617.9 um2 of SRAM
-     - 20%
-     - 16,346.5 um2 beside the partitions at 52%
-     - 590.976 x 104.220 um
-     - 61,591.5 um2
+     - 17%
+     - 16,207.9 um2 beside the partitions at 52%
+     - 590.976 x 103.410 um
+     - 61,112.8 um2
 
 The lane's core is rounded up to whole sites and rows (5,345.8 um2). The
 top's width is eight partition widths, and its height adds a channel of
-8.91 um and the SRAM strip to the partitions, which leaves 16,594.6 um2 beside
-them, so the die is 5.67:1.
+8.10 um, the SRAM strip and the AFE wire gap under the partitions, which
+leaves 16,435.0 um2 beside them, so the die is 5.71:1.
 
 Layers: partitions route signals on M1 to M5 and bring their supply pins out
 on M5. The top routes signals on M1 to M7 and carries power on M8 and M9,

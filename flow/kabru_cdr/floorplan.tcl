@@ -54,10 +54,10 @@ foreach inst [$block getInsts] {
   }
 }
 set die_width [expr {[llength $lanes] * $lane_width}]
-set lanes_area [expr {[llength $lanes] * $lane_width * ($afe_gap + $lane_height)}]
+set lanes_area [expr {[llength $lanes] * $lane_width * $lane_height}]
 set strip [expr {$ram_short + 2 * $ram_halo}]
 set needed [expr {($cell_area * (1.0 + $growth) + $ram_area) / $target_utilization}]
-set channel [expr {$needed / $die_width - $strip}]
+set channel [expr {$needed / $die_width - $strip - $afe_gap}]
 set channel [expr {ceil($channel / $row_height) * $row_height}]
 if {$channel > $channel_max} {
   flow_problem [format "channel of %.2f um needed, over the %.0f um limit" $channel $channel_max]

@@ -26,7 +26,7 @@ set waived_endpoints [concat {u_lane*/core_rst_n u_lane*/rx_rst_n s_axi_araddr?[
 # SRAM inputs and repair add on top of it (growth, measured on the top's own
 # routed run and recorded in runs/).
 set target_utilization 0.52
-set growth [env_or TOP_GROWTH 0.20]         ;# measured 20 %: 2,409 um2 of netlist, 2,887 um2 final
+set growth [env_or TOP_GROWTH 0.17]         ;# measured 17 %: 2,402 um2 of netlist, 2,809 um2 final
 set place_growth 0.10                       ;# measured 9 %: 2,638 um2 placed, 2,887 um2 final
 set channel_max 12.000
 set row_height 0.270
