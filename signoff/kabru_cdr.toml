@@ -41,8 +41,8 @@ lib = { slow = "$lane_views/cdr_lane.ss.lib", typical = "$lane_views/cdr_lane.tt
 # SRAM counts at no less than 3 mW on top of its Liberty's figure.
 [power]
 macro_mw.fakeram_256x64 = 3.0
-sources.VDD = [["M9", 31.200, 26.055], ["M9", 25.800, 26.055], ["M9", 20.400, 26.055], ["M9", 106.800, 26.055], ["M9", 101.400, 26.055], ["M9", 96.000, 26.055], ["M9", 182.400, 26.055], ["M9", 177.000, 26.055], ["M9", 263.400, 26.055], ["M9", 258.000, 26.055], ["M9", 252.600, 26.055], ["M9", 339.000, 26.055], ["M9", 333.600, 26.055], ["M9", 328.200, 26.055], ["M9", 414.600, 26.055], ["M9", 409.200, 26.055], ["M9", 403.800, 26.055], ["M9", 490.200, 26.055], ["M9", 484.800, 26.055], ["M9", 479.400, 26.055], ["M9", 565.800, 26.055], ["M9", 560.400, 26.055], ["M9", 555.000, 26.055], ["M9", 69.000, 78.165], ["M9", 63.600, 78.165], ["M9", 58.200, 78.165], ["M9", 144.600, 78.165], ["M9", 139.200, 78.165], ["M9", 133.800, 78.165], ["M9", 225.600, 78.165], ["M9", 220.200, 78.165], ["M9", 214.800, 78.165], ["M9", 301.200, 78.165], ["M9", 295.800, 78.165], ["M9", 290.400, 78.165], ["M9", 376.800, 78.165], ["M9", 371.400, 78.165], ["M9", 366.000, 78.165], ["M9", 452.400, 78.165], ["M9", 447.000, 78.165], ["M9", 441.600, 78.165], ["M9", 528.000, 78.165], ["M9", 522.600, 78.165], ["M9", 517.200, 78.165]]
-sources.VSS = [["M9", 71.700, 26.055], ["M9", 66.300, 26.055], ["M9", 60.900, 26.055], ["M9", 147.300, 26.055], ["M9", 141.900, 26.055], ["M9", 136.500, 26.055], ["M9", 222.900, 26.055], ["M9", 217.500, 26.055], ["M9", 212.100, 26.055], ["M9", 298.500, 26.055], ["M9", 293.100, 26.055], ["M9", 287.700, 26.055], ["M9", 374.100, 26.055], ["M9", 368.700, 26.055], ["M9", 363.300, 26.055], ["M9", 449.700, 26.055], ["M9", 444.300, 26.055], ["M9", 438.900, 26.055], ["M9", 525.300, 26.055], ["M9", 519.900, 26.055], ["M9", 514.500, 26.055], ["M9", 33.900, 78.165], ["M9", 28.500, 78.165], ["M9", 23.100, 78.165], ["M9", 109.500, 78.165], ["M9", 104.100, 78.165], ["M9", 98.700, 78.165], ["M9", 185.100, 78.165], ["M9", 179.700, 78.165], ["M9", 174.300, 78.165], ["M9", 260.700, 78.165], ["M9", 255.300, 78.165], ["M9", 249.900, 78.165], ["M9", 336.300, 78.165], ["M9", 330.900, 78.165], ["M9", 325.500, 78.165], ["M9", 411.900, 78.165], ["M9", 406.500, 78.165], ["M9", 401.100, 78.165], ["M9", 487.500, 78.165], ["M9", 482.100, 78.165], ["M9", 476.700, 78.165], ["M9", 563.100, 78.165], ["M9", 557.700, 78.165], ["M9", 552.300, 78.165]]
+sources.VDD = [["M9", 36.600, 25.852], ["M9", 31.200, 25.852], ["M9", 25.800, 25.852], ["M9", 112.200, 25.852], ["M9", 106.800, 25.852], ["M9", 101.400, 25.852], ["M9", 187.800, 25.852], ["M9", 182.400, 25.852], ["M9", 177.000, 25.852], ["M9", 263.400, 25.852], ["M9", 258.000, 25.852], ["M9", 252.600, 25.852], ["M9", 339.000, 25.852], ["M9", 333.600, 25.852], ["M9", 328.200, 25.852], ["M9", 414.600, 25.852], ["M9", 409.200, 25.852], ["M9", 403.800, 25.852], ["M9", 490.200, 25.852], ["M9", 484.800, 25.852], ["M9", 479.400, 25.852], ["M9", 565.800, 25.852], ["M9", 560.400, 25.852], ["M9", 555.000, 25.852], ["M9", 74.400, 77.558], ["M9", 69.000, 77.558], ["M9", 63.600, 77.558], ["M9", 150.000, 77.558], ["M9", 144.600, 77.558], ["M9", 139.200, 77.558], ["M9", 225.600, 77.558], ["M9", 220.200, 77.558], ["M9", 214.800, 77.558], ["M9", 301.200, 77.558], ["M9", 295.800, 77.558], ["M9", 290.400, 77.558], ["M9", 376.800, 77.558], ["M9", 371.400, 77.558], ["M9", 366.000, 77.558], ["M9", 452.400, 77.558], ["M9", 447.000, 77.558], ["M9", 441.600, 77.558], ["M9", 528.000, 77.558], ["M9", 522.600, 77.558], ["M9", 517.200, 77.558]]
+sources.VSS = [["M9", 71.700, 25.852], ["M9", 66.300, 25.852], ["M9", 60.900, 25.852], ["M9", 147.300, 25.852], ["M9", 141.900, 25.852], ["M9", 136.500, 25.852], ["M9", 222.900, 25.852], ["M9", 217.500, 25.852], ["M9", 212.100, 25.852], ["M9", 298.500, 25.852], ["M9", 293.100, 25.852], ["M9", 287.700, 25.852], ["M9", 374.100, 25.852], ["M9", 368.700, 25.852], ["M9", 455.100, 25.852], ["M9", 449.700, 25.852], ["M9", 444.300, 25.852], ["M9", 530.700, 25.852], ["M9", 525.300, 25.852], ["M9", 519.900, 25.852], ["M9", 33.900, 77.558], ["M9", 28.500, 77.558], ["M9", 23.100, 77.558], ["M9", 109.500, 77.558], ["M9", 104.100, 77.558], ["M9", 98.700, 77.558], ["M9", 185.100, 77.558], ["M9", 179.700, 77.558], ["M9", 174.300, 77.558], ["M9", 260.700, 77.558], ["M9", 255.300, 77.558], ["M9", 249.900, 77.558], ["M9", 336.300, 77.558], ["M9", 330.900, 77.558], ["M9", 325.500, 77.558], ["M9", 417.300, 77.558], ["M9", 411.900, 77.558], ["M9", 406.500, 77.558], ["M9", 492.900, 77.558], ["M9", 487.500, 77.558], ["M9", 482.100, 77.558], ["M9", 568.500, 77.558], ["M9", 563.100, 77.558], ["M9", 557.700, 77.558]]
 
 # PORT BUDGETS
 # In shift mode every data pin is driven and sampled on scan_clk by the tester,
