@@ -52,7 +52,7 @@ package kabru_model_pkg;
   localparam bit [31:0] LANE_LOCK_CFG_RESET  = 32'h0000_0100;
   localparam bit [31:0] LANE_LMS_STEP_RESET  = 32'h0000_2222;
   localparam bit [31:0] LANE_SEQ_CFG_RESET   = 32'h0000_1000;
-  localparam bit [31:0] LANE_STATS_CFG_RESET = 32'h0110_0040;
+  localparam bit [31:0] LANE_STATS_CFG_RESET = 32'h0120_0040;
   localparam bit [31:0] TOP_ID               = 32'h4B43_4452;
   localparam bit [31:0] TOP_CONFIG           = 32'(DFE_TAPS) | (32'(LANES) << 8);
 

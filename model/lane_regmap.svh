@@ -214,7 +214,7 @@ class lane_regmap;
   endfunction
 
   function int unsigned settle();
-    return (stats_cfg[23:16] < 16) ? 16 : int'(stats_cfg[23:16]);
+    return (stats_cfg[23:16] < 32) ? 32 : int'(stats_cfg[23:16]);
   endfunction
 
   function int unsigned dwell();

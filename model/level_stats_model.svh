@@ -21,7 +21,7 @@ class level_stats_model;
 
   function void set_stats_cfg(bit [31:0] value);
     period = (value[9:0] < 16) ? 16 : int'(value[9:0]);
-    settle = (value[23:16] < 16) ? 16 : int'(value[23:16]);
+    settle = (value[23:16] < 32) ? 32 : int'(value[23:16]);
     dwell  = (value[27:24] == 0) ? 1 : int'(value[27:24]);
   endfunction
 

@@ -27,6 +27,7 @@ module afe_model
 
   localparam int PI_LATENCY     = 2;
   localparam int WEIGHT_LATENCY = 6;
+  localparam int OFFSET_LATENCY = 8;  // the most that the AFE may take for a new offset
 
   // CLOCK
   // Each lane runs near 1 GHz with its own offset and a triangular spread
@@ -81,7 +82,7 @@ module afe_model
   bit [CTLE_BITS-1:0]          ctle_pipe[WEIGHT_LATENCY] = '{default: 0};
   bit [3*THRESH_BITS-1:0]      thresh_pipe[WEIGHT_LATENCY] = '{default: 0};
   bit [ELEVEL_BITS-1:0]        elevel_pipe[WEIGHT_LATENCY] = '{default: 0};
-  bit [OFFSET_BITS-1:0]        offset_pipe[WEIGHT_LATENCY] = '{default: 0};
+  bit [OFFSET_BITS-1:0]        offset_pipe[OFFSET_LATENCY] = '{default: 0};
 
   // CHANNEL STATE
   real       data_phase = 0.0;  // UI, where the eye centre lies against code 0
@@ -166,7 +167,9 @@ module afe_model
 
     shadow_code     = shadow.step(in_reset, word_in);
     shadow_locked   = shadow.locked;
-    if (in_reset) shadow_armed = 1'b1;
+    // Compared only after the pin has been low, because the lane's state is
+    // unknown before its first reset.
+    if (rx_rst_n !== 1'b1) shadow_armed = 1'b1;
     shadow_in_reset = in_reset;
     rx_cycles++;
 
@@ -178,8 +181,8 @@ module afe_model
       ctle_pipe[n]   = ctle_pipe[n-1];
       thresh_pipe[n] = thresh_pipe[n-1];
       elevel_pipe[n] = elevel_pipe[n-1];
-      offset_pipe[n] = offset_pipe[n-1];
     end
+    for (int n = OFFSET_LATENCY - 1; n > 0; n--) offset_pipe[n] = offset_pipe[n-1];
     dfe_pipe[0]    = afe_dfe;
     ctle_pipe[0]   = afe_ctle;
     thresh_pipe[0] = afe_thresh;
@@ -195,12 +198,12 @@ module afe_model
     if (quiet > 0) begin
       data_next = NULL_DATA;
       err_next  = NULL_ERR;
-      mon_next  = fixed_mon(NULL_DATA, offset_pipe[WEIGHT_LATENCY-1]);
+      mon_next  = fixed_mon(NULL_DATA, offset_pipe[OFFSET_LATENCY-1]);
     end else if (cfg.mode == AFE_WORD) begin
       second    = cfg.alternate && !second;
       data_next = second ? cfg.data2 : cfg.data;
       err_next  = second ? cfg.err2 : cfg.err;
-      mon_next  = fixed_mon(data_next, offset_pipe[WEIGHT_LATENCY-1]);
+      mon_next  = fixed_mon(data_next, offset_pipe[OFFSET_LATENCY-1]);
     end else begin
       real phase;
       real pre;
@@ -234,7 +237,7 @@ module afe_model
       middle    = signed_field(32'(thresh_pipe[WEIGHT_LATENCY-1][13:7]), THRESH_BITS);
       high      = signed_field(32'(thresh_pipe[WEIGHT_LATENCY-1][20:14]), THRESH_BITS);
       level     = int'(elevel_pipe[WEIGHT_LATENCY-1]);
-      threshold = monitor_threshold(offset_pipe[WEIGHT_LATENCY-1]);
+      threshold = monitor_threshold(offset_pipe[OFFSET_LATENCY-1]);
 
       for (int k = 0; k < SYMBOLS; k++) begin
         int  current;

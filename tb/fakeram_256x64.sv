@@ -1,8 +1,5 @@
 `timescale 1ns/1ps
 
-// Behavioural model of the 256 x 64 single-port SRAM macro: a write stores
-// the word (the platform's own model ORs it into the old one), and the read
-// port returns the old word of the addressed row on every enabled edge.
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -20,6 +17,7 @@ module fakeram_256x64 (
         for (int row = 0; row < 256; row++) mem[row] <= 'x;
         rd_out <= 'x;
       end else begin
+        // Stored as written; the platform's own model ORs it into the old word.
         if (we_in) mem[addr_in] <= wd_in;
         rd_out <= mem[addr_in];
       end

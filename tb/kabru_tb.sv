@@ -56,9 +56,10 @@ module kabru_tb;
   initial aclk = 1'b0;
 
   // RESETS
-  logic             core_rst_n    = 1'b0;
-  logic             s_axi_aresetn = 1'b0;
-  logic             rx_rst_n[LANES] = '{default: 1'b0};
+  // The pins float high at power-on until power_up pulls them low.
+  logic             core_rst_n    = 1'b1;
+  logic             s_axi_aresetn = 1'b1;
+  logic             rx_rst_n[LANES] = '{default: 1'b1};
 
   // AFE SIDE
   logic                          rx_clk[LANES];

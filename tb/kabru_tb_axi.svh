@@ -206,6 +206,7 @@
   int  axi_reset_edges = 2;    // AXI clock edges since s_axi_aresetn fell
   bit  axi_in_reset_before = 0;
   bit  monitor_paused = 0;
+  bit  reset_applied = 0;     // outputs are not judged before the first reset
   bit  r_waiting = 0;
   bit  b_waiting = 0;
   bit [33:0] r_held = 0;
@@ -214,6 +215,7 @@
 
   always @(negedge core_rst_n) begin
     int writes_open;
+    reset_applied   = 1'b1;
     core_reset_seen = 1'b1;
     core_reset_edges = 0;
     writes_open     = (addresses_open < data_open) ? addresses_open : data_open;
@@ -222,6 +224,7 @@
   end
 
   always @(negedge s_axi_aresetn) begin
+    reset_applied   = 1'b1;
     axi_reset_seen  = 1'b1;
     axi_reset_edges = 0;
   end
@@ -243,7 +246,7 @@
       writes_refused = 0;
       r_waiting      = 1'b0;
       b_waiting      = 1'b0;
-    end else if (!monitor_paused) begin
+    end else if (!monitor_paused && reset_applied) begin
       if (core_rst_n !== 1'b1 || core_reset_seen) begin
         if (core_reset_edges > 0 && (s_axi_arready === 1'b1 || s_axi_awready === 1'b1 || s_axi_wready === 1'b1))
           fail($sformatf("AXI: a ready is high while the core is in reset (ready %b%b%b, core_rst_n %b)", s_axi_arready, s_axi_awready, s_axi_wready, core_rst_n));

@@ -17,6 +17,24 @@
     mc_freeze       = 1'b0;
   end
 
+  // The rx cycle and time of each lane's last lock change in the shadow
+  // loop, and the time of the last change of its mc_lane_status bit.
+  bit [31:0] lock_changed_cycle[LANES] = '{default: 0};
+  realtime   lock_changed_time[LANES] = '{default: 0.0};
+  realtime   status_changed_time[LANES] = '{default: 0.0};
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lock_watch
+    always @(shadow_locked[i]) begin
+      lock_changed_cycle[i] = 32'(rx_cycles[i]);
+      lock_changed_time[i]  = $realtime;
+    end
+    bit status_seen = 0;
+    always @(posedge core_clk) begin
+      if ((mc_lane_status[i] === 1'b1) != status_seen) status_changed_time[i] = $realtime;
+      status_seen = mc_lane_status[i] === 1'b1;
+    end
+  end
+
   always @(negedge core_rst_n) strobes = 0;
 
   always @(posedge core_rst_n) core_release_cycle = core_cycles;
@@ -31,8 +49,11 @@
       strobe_total++;
       strobes++;
     end
+    // A lane that the loop model unlocked may drop its status until it
+    // locks again.
     for (int i = 0; i < LANES; i++) begin
-      if (status_expect[i] && mc_lane_status[i] !== 1'b1) begin
+      if (status_expect[i] && mc_lane_status[i] !== 1'b1 && shadow_locked[i]
+          && rx_cycles[i] - longint'(lock_changed_cycle[i]) > 32) begin
         if (status_drops[i] == 0)
           fail($sformatf("mc_lane_status[%0d] dropped at core cycle %0d", i, core_cycles));
         status_drops[i]++;

@@ -40,6 +40,13 @@
   int lanes_released = 0;
 
   task automatic power_up();
+    // The resets assert together at a falling core_clk edge after the second
+    // rising one. The cfg_clk divider, which no reset clears, has then
+    // aligned itself to cfg_phase, so the bench's first AXI clock edge in
+    // reset is also a cfg_clk edge of the design. From a random start its
+    // first rising edge can otherwise come one AXI clock edge late.
+    while (core_cycles < 2) @(posedge core_clk);
+    @(negedge core_clk);
     core_rst_n    = 1'b0;
     s_axi_aresetn = 1'b0;
     for (int i = 0; i < LANES; i++) begin
@@ -133,6 +140,26 @@
     for (int i = 0; i < LANES; i++) if (lanes[i]) lane_write(i, LR_ERRORS, 32'h3);
   endtask
 
+  // FRAME_WORDS of each lane against the rx cycles that its AFE counted
+  // between the last two strobes; read between a release and the next strobe.
+  task automatic check_frame_words(input bit [7:0] lanes, input string what,
+                                   output longint words[LANES], output longint cycles[LANES]);
+    int unsigned last;
+    last = strobe_total - 1;
+    for (int i = 0; i < LANES; i++) begin
+      bit [31:0] frame_words;
+      words[i]  = 0;
+      cycles[i] = 0;
+      if (!lanes[i]) continue;
+      lane_read(i, LR_FRAME_WORDS, frame_words);
+      words[i]  = longint'(frame_words);
+      cycles[i] = strobe_rx[last][i] - strobe_rx[last - 1][i];
+      if (words[i] > cycles[i] + 1 || words[i] < cycles[i] - 1)
+        fail($sformatf("%s lane %0d: FRAME_WORDS %0d for %0d rx cycles", what, i, words[i],
+                       cycles[i]));
+    end
+  endtask
+
   // WORKLOAD
   // Eight lanes adapt and sweep at their own clocks while frames run. Per
   // frame, FRAME_WORDS of each lane is held against the rx cycles that the
@@ -141,32 +168,42 @@
     localparam int FRAMES = 10;
     longint words[LANES];
     longint cycles[LANES];
+    longint frame_words[LANES];
+    longint frame_cycles[LANES];
     real    lowest;
     int     lowest_lane;
+    int     skipped;
 
     for (int i = 0; i < LANES; i++) set_channel(i, 40 + int'($urandom_range(6)));
-    bring_up(32'h3, 32'h0110_0040, 32'd128, 400);
+    bring_up(32'h3, 32'h0120_0040, 32'd128, 400);
     clear_errors(8'hFF);
+    skipped = 0;
     for (int frame = 0; frame < FRAMES; frame++) begin
-      int unsigned this_strobe;
+      bit [7:0] steady;
       wait_strobe();
-      this_strobe = strobe_total - 1;
       wait_core(DESKEW_DELAY + 20);
       check_frame(8'hFF, 8'h00, $sformatf("frame %0d", frame));
+      check_frame_words(8'hFF, $sformatf("frame %0d", frame), frame_words, frame_cycles);
       for (int i = 0; i < LANES; i++) begin
-        bit [31:0] frame_words;
-        longint    rx_span;
-        lane_read(i, LR_FRAME_WORDS, frame_words);
-        rx_span = strobe_rx[this_strobe][i] - strobe_rx[this_strobe - 1][i];
-        if (longint'(frame_words) > rx_span + 1 || longint'(frame_words) < rx_span - 1)
-          fail($sformatf("lane %0d frame %0d: FRAME_WORDS %0d for %0d rx cycles", i, frame,
-                         frame_words, rx_span));
-        words[i]  += longint'(frame_words);
-        cycles[i] += rx_span;
+        words[i]  += frame_words[i];
+        cycles[i] += frame_cycles[i];
       end
       wait_core(60);
-      check_hist_frame(8'hFF, $sformatf("frame %0d", frame));
+
+      // A lane that lost lock blanks its statistics until it has locked
+      // again and settled, so only lanes whose loop model held its lock for
+      // the last 600 core cycles must have closed a period in this frame.
+      for (int i = 0; i < LANES; i++) begin
+        steady[i] = shadow_locked[i] && $realtime - lock_changed_time[i] > 600.0 * core_period_ns;
+        if (!steady[i]) skipped++;
+      end
+      check_hist_frame(steady, $sformatf("frame %0d", frame));
     end
+    if (skipped > 0)
+      $display("HIST_FRAME not compared in %0d of %0d lane frames, after a loss of lock", skipped,
+               FRAMES * LANES);
+    if (skipped > FRAMES * LANES / 4)
+      fail($sformatf("lanes lost lock in %0d of %0d lane frames", skipped, FRAMES * LANES));
     check_errors(8'hFF);
 
     // THROUGHPUT
@@ -196,7 +233,9 @@
   // Each round cuts AXI traffic at another point with core_rst_n, then makes
   // an access in the first cfg cycle after the reset ends.
   task automatic test_reset_core();
-    bring_up(32'h1, 32'h0110_0040, 32'd128, 200);
+    longint frame_words[LANES];
+    longint frame_cycles[LANES];
+    bring_up(32'h1, 32'h0120_0040, 32'd128, 200);
     for (int round = 0; round < 4; round++) begin
       bit [31:0] read_value;
       bit [1:0]  read_resp;
@@ -267,7 +306,7 @@
       end
 
       // LANES REJOIN
-      configure_lanes(8'hFF, 32'h1, 32'h0110_0040, 32'd128);
+      configure_lanes(8'hFF, 32'h1, 32'h0120_0040, 32'd128);
       strobe_interval = 200;
       wait_strobe();
       wait_strobe();
@@ -276,6 +315,7 @@
         fail($sformatf("round %0d: mc_lane_status %02h after core reset and two strobes", round,
                        mc_lane_status));
       check_frame(8'hFF, 8'h00, "after core reset and two strobes");
+      check_frame_words(8'hFF, "after core reset", frame_words, frame_cycles);
       status_expect = 8'hFF;
     end
     check_errors(8'hFF);
@@ -284,7 +324,7 @@
   // AXI RESET
   task automatic test_reset_axi();
     bit [31:0] lock_value;
-    bring_up(32'h1, 32'h0110_0040, 32'd128, 200);
+    bring_up(32'h1, 32'h0120_0040, 32'd128, 200);
     lock_value = LANE_LOCK_CFG_RESET;
     for (int round = 0; round < 4; round++) begin
       bit [31:0] read_value;
@@ -297,7 +337,9 @@
       bit [31:0] written;
       int unsigned strobes_before;
 
-      written = 32'h0C0 + 32'(round);
+      // Thresholds far above the window sums of a locked lane, so the loop
+      // model, which keeps the reset value, judges lock as the lane does.
+      written = 32'hF00 + 32'(round);
       fork
         axi_read(lane_address(2, LR_CDR_CFG), read_value, read_resp, read_done);
         axi_write(lane_address(1, LR_LOCK_CFG), written, 4'hF, write_resp, write_done);
@@ -416,7 +458,7 @@
     bit [7:0]  others;
 
     for (int i = 0; i < LANES; i++) set_word(i, NULL_DATA, NULL_ERR);
-    bring_up(32'h3, 32'h0110_0020, 32'd32, 200);
+    bring_up(32'h3, 32'h0120_0020, 32'd32, 200);
     victim = $urandom_range(LANES - 1);
     others = 8'hFF & ~(8'h1 << victim);
     lane_write(victim, LR_LMS_STEP, 32'h0000_2244);
@@ -525,12 +567,6 @@
     end
   endtask
 
-  bit [31:0] lock_changed_cycle[LANES] = '{default: 0};
-
-  for (genvar i = 0; i < LANES; i++) begin : g_lock_watch
-    always @(shadow_locked[i]) lock_changed_cycle[i] = 32'(rx_cycles[i]);
-  end
-
   // Compares RX_STATUS with the shadow loop where its lock has been steady
   // for 16 rx cycles before and during the read.
   task automatic check_lock(input bit [7:0] lanes, output bit [7:0] compared);
@@ -573,6 +609,21 @@
       end
     end
     if (reads < 4) fail($sformatf("lane %0d: only %0d lock comparisons", lane, reads));
+
+    // mc_lane_status follows the lock of an aligned lane through its
+    // synchronizer and two registers: between two and eight core cycles
+    // after the loop model.
+    for (int cycle = 0; cycle < 24 && mc_lane_status[lane] !== wanted; cycle++)
+      @(posedge core_clk);
+    if (mc_lane_status[lane] !== wanted)
+      fail($sformatf("lane %0d: mc_lane_status did not follow its lock to %0d", lane, wanted));
+    else if (status_changed_time[lane] < lock_changed_time[lane] + 2.0 * core_period_ns
+             || status_changed_time[lane] > lock_changed_time[lane] + 8.0 * core_period_ns)
+      fail($sformatf("lane %0d: mc_lane_status moved to %0d %.1f ns after the loop model's lock",
+                     lane, wanted, status_changed_time[lane] - lock_changed_time[lane]));
+    if (lane == 0)
+      $display("lane 0: lock %0d, mc_lane_status %.2f ns after the loop model", wanted,
+               status_changed_time[lane] - lock_changed_time[lane]);
   endtask
 
   task automatic test_cdr();
@@ -581,6 +632,7 @@
 
     for (int i = 0; i < LANES; i++) set_word(i, NULL_DATA, NULL_ERR);
     power_up();
+    strobe_interval = 150;
 
     // LOCK AND UNLOCK TIMES
     // Null words give windows of 0, so each lane locks at its fourth window
@@ -630,7 +682,6 @@
 
     // LOCK
     wait_locked(8'hFB);
-    strobe_interval = 150;
     wait_strobe();
     wait_strobe();
     wait_core(DESKEW_DELAY + 16);
@@ -682,6 +733,26 @@
     repeat (100) rx_posedge(5);
     check_lock(8'hFF, compared);
     $display("lane 5: lock held through windows of 1024 with LOCK_THRESH 4095");
+
+    // LOSS OF LOCK IN CTLE
+    // The sequencer must come back to the state it left.
+    status_expect = 8'h93;
+    set_word(6, NULL_DATA, NULL_ERR);
+    lane_write(6, LR_SEQ_CFG, 32'd600);
+    lane_write(6, LR_CTRL, 32'h1);
+    wait_state(6, 3, 3000);
+    set_word(6, EARLY_DATA, EARLY_ERR);
+    while (shadow_locked[6]) @(posedge core_clk);
+    wait_state(6, 2, 400);
+    set_word(6, NULL_DATA, NULL_ERR);
+    while (!shadow_locked[6]) @(posedge core_clk);
+    for (int poll = 0; poll < 20; poll++) begin
+      lane_read(6, LR_STATUS, value);
+      if (value[6:4] !== 3'd2) break;
+    end
+    if (value[6:4] !== 3'd3)
+      fail($sformatf("lane 6 STATUS %08h after it locked again in CTLE", value));
+    $display("lane 6 went back to CTLE after a loss of lock there");
     check_errors(8'hFF, 2'b00);
   endtask
 
@@ -849,17 +920,12 @@
     int        weight[N_INTEG];
     int        held[N_INTEG];
     int        other[N_INTEG];
-    int        expected[N_INTEG];
     bit [31:0] value;
     int        state;
     int        last_states[LANES];
+    bit [31:0] lock_seen[LANES];
     bit        tracking;
     int        waited;
-    longint    words_before;
-    longint    words_after;
-    longint    rx_before;
-    longint    rx_after;
-    lms_model  reference;
 
     // ADAPTATION FROM A LEVEL 30% LOW
     for (int i = 0; i < LANES; i++) begin
@@ -868,19 +934,26 @@
     end
     power_up();
     strobe_interval = 300;
-    configure_lanes(8'hFF, 32'h1, 32'h0110_0040, 32'd256);
+    configure_lanes(8'hFF, 32'h1, 32'h0120_0040, 32'd256);
+
     // Every lane is polled; each must go through the states in order and
     // show ADAPT_DONE exactly in TRACK.
-    for (int lane = 0; lane < LANES; lane++) last_states[lane] = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      last_states[lane] = 0;
+      lock_seen[lane]   = lock_changed_cycle[lane];
+    end
     waited = 0;
     do begin
       tracking = 1'b1;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_read(lane, LR_STATUS, value);
         state = int'(value[6:4]);
-        if (state < last_states[lane] || state > 5)
+        // A loss of lock sends a sequencer back to WAIT_LOCK.
+        if ((state < last_states[lane] && !(state == 2 && lock_changed_cycle[lane] != lock_seen[lane]))
+            || state > 5)
           fail($sformatf("lane %0d sequencer went from state %0d to %0d", lane, last_states[lane],
                          state));
+        lock_seen[lane] = lock_changed_cycle[lane];
         if (value[3] !== (state == 5))
           fail($sformatf("lane %0d ADAPT_DONE %0d in state %0d", lane, value[3], state));
         last_states[lane] = state;
@@ -981,6 +1054,48 @@
     end
   endtask
 
+  // Offsets whose bins the sweep check reads.
+  function automatic bit swept_checked(input bit [5:0] offset);
+    return offset[1:0] == 2'd0 || offset == 6'd1 || offset == 6'd63;
+  endfunction
+
+  // STROBES AIMED AT OFFSET CHANGES
+  // While aim_lane is set, a strobe is requested a few core cycles before
+  // that lane's next change to a checked offset, predicted from the
+  // shortest gap between changes at its pins. The acknowledge of the new
+  // offset then comes while the frame-start word waits at the head of the
+  // elastic buffer with words sampled at the old offset behind it, and only
+  // the settle count keeps them out of the new bin. The lead steps through
+  // 8 to 20 cycles.
+  localparam int AIM_FIRST = 8;
+  localparam int AIM_SPAN  = 13;
+
+  int       aim_lane = -1;
+  longint   aim_changes = 0;
+  longint   aim_last_change = 0;
+  longint   aim_gap = 0;
+  int       aim_lead = 0;
+  int       aim_strobes = 0;
+  bit [5:0] aim_offset_seen = 0;
+
+  always @(posedge core_clk) begin
+    if (aim_lane >= 0) begin
+      if (afe_mon_offset[aim_lane] !== aim_offset_seen) begin
+        aim_offset_seen = afe_mon_offset[aim_lane];
+        if (aim_changes > 0 && (aim_gap == 0 || core_cycles - aim_last_change < aim_gap))
+          aim_gap = core_cycles - aim_last_change;
+        aim_last_change = core_cycles;
+        aim_changes++;
+        aim_lead = AIM_FIRST + int'((aim_changes * 7) % AIM_SPAN);
+      end
+      if (aim_gap > 0 && swept_checked(aim_offset_seen + 6'd1)
+          && core_cycles == aim_last_change + aim_gap - aim_lead) begin
+        strobe_request = 1'b1;
+        aim_strobes++;
+      end
+    end
+  end
+
   task automatic test_hist();
     int        lane;
     int        sweeper;
@@ -1003,11 +1118,14 @@
     strobe_interval = 300;
     for (int i = 0; i < LANES; i++) lane_write(i, LR_MON_OFFSET, (i == sweeper) ? 0 : 32'(10 + 5 * i));
 
-    // PERIOD 5 and SETTLE 5 act as 16. The sweeper stays two periods at
-    // each offset.
+    // PERIOD 5 acts as 16 and SETTLE 5 as 32. The sweeper stays two periods
+    // at each offset. Its SETTLE stays below the floor on purpose, so that
+    // the floor alone keeps the words sampled at the old offset, which the
+    // aimed strobes pile up in the elastic buffer, out of the new bin.
     configure_lanes(8'hFF & ~(8'h1 << sweeper), 32'h1, 32'h0110_0005, 32'd32);
     configure_lanes(8'h1 << sweeper, 32'h3, 32'h0205_0005, 32'd32);
     afe_cfg[sweeper].sweep_check = 1'b1;
+    aim_lane = sweeper;
     offset = 6'(10 + 5 * lane);
     wait_state(lane, 5, 6000);
 
@@ -1139,16 +1257,21 @@
       end
       current = value[5:0];
       lane_write(sweeper, LR_CTRL, 32'h2);
+      aim_lane = -1;
+      $display("lane %0d: %0d strobes aimed at %0d offset changes", sweeper, aim_strobes,
+               aim_changes);
+      if (aim_strobes < 16)
+        fail($sformatf("only %0d strobes aimed at offset changes", aim_strobes));
       afe_cfg[sweeper].sweep_check = 1'b0;
       wait_core(200);
       lane_read(sweeper, LR_SWEEPS, sweeps);
       $display("lane %0d swept: stopped near offset %0d after %0d sweeps", sweeper, current, sweeps);
       if (sweeps == 0) fail("no sweep of the 64 offsets completed");
-      for (int n = 0; n < 18; n++) begin
+      for (int n = 0; n < 64; n++) begin
         bit [5:0] swept;
         longint   expected;
-        swept = (n < 16) ? 6'(4 * n) : (n == 16) ? 6'd1 : 6'd63;
-        if (swept == current || swept == current + 1'b1) continue;
+        swept = 6'(n);
+        if (!swept_checked(swept) || swept == current || swept == current + 1'b1) continue;
         expected = 32 * (longint'(sweeps) + ((swept < current) ? 1 : 0));
         for (int level = 0; level < 4; level++) begin
           check_bin(sweeper, {swept, 2'(level)}, NULL_DATA, SECOND_DATA, words, "sweep:");
@@ -1171,7 +1294,7 @@
     bit [7:0]  others;
     int        weights[N_INTEG];
 
-    bring_up(32'h0, 32'h0110_0040, 32'd128, 150);
+    bring_up(32'h0, 32'h0120_0040, 32'd128, 150);
     lane_a = $urandom_range(LANES - 1);
     lane_b = (lane_a + 1 + $urandom_range(LANES - 2)) % LANES;
     others = 8'hFF & ~(8'h1 << lane_a) & ~(8'h1 << lane_b);
@@ -1188,7 +1311,7 @@
       lane_read(lane, LR_CDR_CFG, value);
       if (value !== LANE_CDR_CFG_RESET) fail($sformatf("lane %0d CDR_CFG %08h", lane, value));
       lane_read(lane, LR_STATUS, value);
-      if (value[0] || !value[2] || (lane == lane_b && value[1]))
+      if (value[0] || value[1] || !value[2])
         fail($sformatf("lane %0d STATUS %08h with rx %s", lane, value,
                        (lane == lane_b) ? "stopped" : "in reset"));
       if (mc_lane_status[lane] !== 1'b0) fail($sformatf("mc_lane_status[%0d] high", lane));
@@ -1291,7 +1414,7 @@
   task automatic test_cfg_phase();
     bit [31:0] value;
     longint    moves_before;
-    bring_up(32'h0, 32'h0110_0040, 32'd128, 300);
+    bring_up(32'h0, 32'h0120_0040, 32'd128, 300);
     top_read(TR_STATUS, value);
     if (value !== '0) fail($sformatf("STATUS %08h with a regular cfg_phase", value));
     for (int slip = 0; slip < 2; slip++) begin
