@@ -153,3 +153,135 @@ an ideal latency, so the rx_clk figure at placement is not a real miss (see
      - 0
      - 2,824.7
      - 51.7%
+
+Lane ``cdr_lane``, second pass (RTL freeze, flow at 96fc715)
+-----------------------------------------------------------
+
+The settle floor of 32 words changes the lane's register block only. The
+whole flow took 3 minutes 16 seconds on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS (ps)
+     - rx_clk WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - global placement, chain stitched
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2,776.4
+     - 51.9%
+   * - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2,866.9
+     - 53.6%
+   * - clock tree and repair
+     - +21.4
+     - +3.1
+     - 0
+     - +10.0
+     -
+     -
+     - 3,030.7
+     - 56.7%
+   * - global route
+     - +37.3
+     - +16.9
+     - 0
+     - +10.4
+     - 0
+     -
+     - 3,051.2
+     - 57.1%
+   * - detailed route, ECO, fill
+     - +37.6
+     - +9.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 3,051.2
+     - 57.1%
+
+Top ``kabru_cdr``, second pass (RTL freeze, flow at 96fc715)
+-----------------------------------------------------------
+
+The channel is sized on the plan's definition of utilization (see *Second
+pass*). The whole flow took 5 minutes 36 seconds on four threads, and its
+views 5 minutes more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS (ps)
+     - cfg_clk WNS (ps)
+     - rx_clk WNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - global placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2,587.3
+     - 51.4%
+   * - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2,612.5
+     - 51.6%
+   * - clock tree and repair
+     - +14.3
+     - +344.9
+     - +41.2
+     - +10.1
+     -
+     -
+     - 2,766.5
+     - 52.5%
+   * - global route
+     - +16.3
+     - +209.3
+     - +41.2
+     - +8.6
+     - 0
+     -
+     - 2,838.5
+     - 53.0%
+   * - detailed route, ECO and final
+     - +23.0
+     - +215.1
+     - +41.7
+     - +10.2
+     - 0
+     - 0
+     - 2,838.6
+     - 53.0%
+
+The flow's utilization column counts the core rows beside the partitions;
+by the plan's definition the routed top is at 51.45%.
