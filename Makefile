@@ -169,13 +169,13 @@ so-checks: layout-lane layout-top
 
 # CONTINUOUS INTEGRATION
 CI_LOGS = $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_LANE_FLOW ?= place-global-lane
 CI_FLOORPLAN_CHECK ?= check-floorplan
 
 # The two bench runs and the chain from synthesis to the placed lane run side
 # by side.
-CI_GROUPS = "lock test-scripts test-check-floorplan test-checks counts early-top flow-lane equivalence-lane early-lane floorplan-check" \
+CI_GROUPS = "lock test-scripts test-check-floorplan test-checks test-pin-order counts early-top flow-lane equivalence-lane early-lane floorplan-check" \
             "function-lane" "function-top"
 CI_STEPS = $(subst ",,$(CI_GROUPS))
 
@@ -197,6 +197,8 @@ ci-test-scripts: test-scripts
 ci-test-check-floorplan: test-check-floorplan
 
 ci-test-checks: test-checks
+
+ci-test-pin-order: test-pin-order
 
 ci-counts: counts
 
