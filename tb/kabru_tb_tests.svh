@@ -734,12 +734,18 @@
     check_lock(8'hFF, compared);
     $display("lane 5: lock held through windows of 1024 with LOCK_THRESH 4095");
 
-    // LOSS OF LOCK IN CTLE
-    // The sequencer must come back to the state it left.
-    status_expect = 8'h93;
+    // LOSS OF LOCK IN CTLE AND IN TRACK
+    // The sequencer must come back to the state it left. Lane 7 reaches
+    // TRACK with short steps, which are then made long, so that a sequencer
+    // that went back through CTLE and DFE would stay there long enough to be
+    // seen.
+    status_expect = 8'h13;
     set_word(6, NULL_DATA, NULL_ERR);
+    set_word(7, NULL_DATA, NULL_ERR);
     lane_write(6, LR_SEQ_CFG, 32'd600);
     lane_write(6, LR_CTRL, 32'h1);
+    lane_write(7, LR_SEQ_CFG, 32'd32);
+    lane_write(7, LR_CTRL, 32'h1);
     wait_state(6, 3, 3000);
     set_word(6, EARLY_DATA, EARLY_ERR);
     while (shadow_locked[6]) @(posedge core_clk);
@@ -753,6 +759,25 @@
     if (value[6:4] !== 3'd3)
       fail($sformatf("lane 6 STATUS %08h after it locked again in CTLE", value));
     $display("lane 6 went back to CTLE after a loss of lock there");
+
+    wait_state(7, 5, 3000);
+    lane_write(7, LR_SEQ_CFG, 32'd600);
+    set_word(7, EARLY_DATA, EARLY_ERR);
+    while (shadow_locked[7]) @(posedge core_clk);
+    wait_state(7, 2, 400);
+    set_word(7, NULL_DATA, NULL_ERR);
+    while (!shadow_locked[7]) @(posedge core_clk);
+    for (int poll = 0; poll < 20; poll++) begin
+      lane_read(7, LR_STATUS, value);
+      if (value[6:4] !== 3'd2) break;
+    end
+    for (int poll = 0; poll < 8; poll++) begin
+      if (value[6:4] !== 3'd5 || !value[3])
+        fail($sformatf("lane 7 STATUS %08h after it locked again in TRACK", value));
+      wait_core(20);
+      lane_read(7, LR_STATUS, value);
+    end
+    $display("lane 7 went back to TRACK after a loss of lock there");
     check_errors(8'hFF, 2'b00);
   endtask
 
@@ -1176,22 +1201,37 @@
 
     // HIST_CLEAR WHILE UPDATES WAIT
     // Words go on accumulating in the lane while the clear runs, so the
-    // bound counts from the write.
+    // bound counts from the write. The monitor offset moves while a closed
+    // period waits for the clear, and moves back after it: each update must
+    // keep the bin of its own period, so both offsets' bins hold whole words
+    // of their own offset.
     begin
-      longint start;
-      longint other_words;
+      longint    start;
+      longint    other_words;
+      bit [5:0]  moved;
+      moved = offset + 6'd20;
       start = core_cycles;
       write_word(16'h0000 + TR_HIST_CLEAR, 32'(1) << lane);
       top_read(TR_HIST_CLEAR, value);
       if (!value[lane]) fail("HIST_CLEAR does not show the clear in progress");
+      wait_core(20);
+      lane_write(lane, LR_MON_OFFSET, 32'(moved));
       do top_read(TR_HIST_CLEAR, value); while (value[lane] && errors == 0);
       $display("HIST_CLEAR of lane %0d took %0d core cycles from the write", lane,
                core_cycles - start);
+      wait_core(200);
+      lane_write(lane, LR_MON_OFFSET, 32'(offset));
+      wait_core(100);
       for (int level = 0; level < 4; level++) begin
         check_bin(lane, {offset, 2'(level)}, NULL_DATA, SECOND_DATA, words, "after HIST_CLEAR:");
         if (words > core_cycles - start + 32)
           fail($sformatf("level %0d bin holds %0d words %0d cycles after HIST_CLEAR", level, words,
                          core_cycles - start));
+        check_bin(lane, {moved, 2'(level)}, NULL_DATA, SECOND_DATA, words,
+                  "offset moved during HIST_CLEAR:");
+        if (words == 0)
+          fail($sformatf("level %0d bin of offset %0d is empty after the offset moved", level,
+                         moved));
       end
       check_bin(other, {6'(10 + 5 * other), 2'd0}, NULL_DATA, SECOND_DATA, other_words,
                 "another lane after HIST_CLEAR:");
@@ -1298,6 +1338,29 @@
     lane_a = $urandom_range(LANES - 1);
     lane_b = (lane_a + 1 + $urandom_range(LANES - 2)) % LANES;
     others = 8'hFF & ~(8'h1 << lane_a) & ~(8'h1 << lane_b);
+
+    // SHORT RX_CLK GAPS
+    // Gaps of 5 ns between rx_clk edges fall well short of the eight core
+    // cycles that mark rx_clk as stopped, so the lane stays active and
+    // aligned. Each gap follows a release, so that no frame-start word is late.
+    begin
+      int lane_c;
+      lane_c = (lane_a + 1) % LANES;
+      if (lane_c == lane_b) lane_c = (lane_c + 1) % LANES;
+      for (int gap = 0; gap < 3; gap++) begin
+        wait_strobe();
+        wait_core(DESKEW_DELAY + 10);
+        rx_negedge(lane_c);
+        afe_cfg[lane_c].stop = 1'b1;
+        #4.2;
+        afe_cfg[lane_c].stop = 1'b0;
+        wait_core(20);
+        lane_read(lane_c, LR_STATUS, value);
+        if (!value[0] || !value[1] || value[2])
+          fail($sformatf("lane %0d STATUS %08h after a 5 ns rx_clk gap", lane_c, value));
+      end
+      $display("lane %0d stayed aligned through three 5 ns rx_clk gaps", lane_c);
+    end
     status_expect = others;
     set_rx_reset(lane_a, 1'b1);
     afe_cfg[lane_b].stop = 1'b1;
@@ -1528,6 +1591,12 @@
     // Words whose phase detector sum is 0 keep every loop still whatever
     // gains the register writes give it.
     for (int i = 0; i < LANES; i++) set_word(i, NULL_DATA, NULL_ERR);
+
+    // scan_clk runs at its 5 ns period throughout, as a tester may leave it
+    // running; with test_mode at 0 no register may see it.
+    fork
+      forever #2.5 scan_clk = ~scan_clk;
+    join_none
     power_up();
     lane = $urandom_range(LANES - 1);
 
@@ -1555,8 +1624,8 @@
       if (register == LR_CTRL) continue;
       check_write(lane_address(lane, 6'(register)), 32'hFFFF_FFFF, 4'hF, "lane ones");
       check_read(lane_address(lane, 6'(register)), "lane ones");
-      check_write(lane_address(lane, 6'(register)), 32'h5A5A_A5A5 ^ 32'(register), 4'hF,
-                  "lane pattern");
+      check_write(lane_address(lane, 6'(register)),
+                  32'h5A5A_A5A5 ^ (32'(register) * 32'h0101_0101), 4'hF, "lane pattern");
       check_read(lane_address(lane, 6'(register)), "lane pattern");
     end
     // EVERY OTHER LANE: RESET VALUES, A PATTERN IN EACH WRITABLE REGISTER, AN
@@ -1569,8 +1638,10 @@
       end
       for (int register = 1; register < 64; register++) begin
         if (lane_regmap::access(6'(register)) != ACC_RW) continue;
+        // Every byte of the pattern differs between registers, so a field
+        // that a write to another register reaches reads back wrong.
         check_write(lane_address(other, 6'(register)), 32'hA5C3_5A3C ^ (32'(other) << 8)
-                    ^ 32'(register), 4'hF, "lane pattern");
+                    ^ (32'(register) * 32'h0101_0101), 4'hF, "lane pattern");
         check_read(lane_address(other, 6'(register)), "lane pattern");
       end
       check_write(lane_address(other, LR_WORDS), 32'h1, 4'hF, "read-only");
@@ -1615,6 +1686,48 @@
       check_read(addr, "after read with write");
     end
     if (together_count == 0) fail("no read was accepted in the same cycle as a write");
+
+    // A WRITE TAKEN WHILE A READ IS IN THE BRIDGE
+    // One read and one write may be outstanding. A bin read waits in the
+    // bridge while the lane's histogram clears, and a write presented then
+    // must be taken at once, long before the read is answered.
+    begin
+      bit [31:0] data;
+      bit [1:0]  read_resp;
+      bit        read_done;
+      bit [1:0]  write_resp;
+      bit        write_done;
+      int        edges;
+      int        write_taken;
+      int        read_answered;
+      edges         = 0;
+      write_taken   = -1;
+      read_answered = -1;
+      write_word(16'h0000 + TR_HIST_CLEAR, 32'(1) << lane);
+      fork
+        axi_read(bin_address(lane, 8'd0, 1'b0), data, read_resp, read_done);
+        begin
+          do @(posedge aclk); while (!(s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1));
+          fork
+            axi_write(lane_address(lane, LR_LOCK_CFG), 32'h0000_0123, 4'hF, write_resp,
+                      write_done);
+            while ((write_taken < 0 || read_answered < 0) && edges < 400) begin
+              @(posedge aclk);
+              edges++;
+              if (write_taken < 0 && s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1)
+                write_taken = edges;
+              if (read_answered < 0 && s_axi_rvalid === 1'b1) read_answered = edges;
+            end
+          join
+        end
+      join
+      void'(regs.axi_write(lane_address(lane, LR_LOCK_CFG), 32'h0000_0123, 4'hF));
+      $display("a write after a bin read was taken at AXI edge %0d, the read answered at %0d",
+               write_taken, read_answered);
+      if (!read_done || !write_done || write_taken < 0 || write_taken > 4 || read_answered < 20)
+        fail($sformatf("a write after a read was taken at AXI edge %0d, the read answered at %0d",
+                       write_taken, read_answered));
+    end
 
     // A SECOND ACCESS WHILE A RESPONSE WAITS
     // The master keeps a second write and a second read presented while the
