@@ -102,3 +102,61 @@ response that the design had had no cfg_clk edge to clear. The bench now
 starts the reset pins high and pulls them low together once the divider
 has aligned. Signoff's gate-level check then passed 20 of 20 items (ten
 runs on the synthesized and the final netlist, four starts each).
+
+Lane sign-off
+-------------
+
+The whole sign-off of ``cdr_lane`` (c14fa3c, ``-j 10 --record``) took 45
+minutes beside other runs and passed:
+
+::
+
+    PASS  slack     39 of 39   setup/func/SS 0.009349 ns, afe_data[63] to u_afe_capture.rx_data[63]
+                               hold/func/FF 0.007905 ns (worst hold of all corners and modes)
+    PASS  clocks    13 of 13   slew/func/TT 26.1 ps (at most 60); port_skew/func/SS/rx_clk 27.3 ps
+                               (at most 49.7); port_skew/shift/SS/scan_clk 30.4 ps (at most 250)
+    PASS  ir         2 of 2    drop/VSS 0.223 % (at most 0.75), drop/VDD 0.204 %
+    PASS  power      4 of 4    9.081 mW on test=workload at TT
+    PASS  coverage   3 of 3    lines 99.7 % (694 of 696), branches 98.3 % (284 of 289)
+    PASS  mutants    2 of 2    all 86.7 % (26 of 30), control 90 % (18 of 20)
+    PASS  gatesim   20 of 20   ten runs on the synthesized and the final netlist, four starts each
+    PASS  drc        3 of 3    258 rules on 36 of 64 windows; 0 markers beyond the stock rules
+    PASS  lvs, equiv, rtl, crossings, structure, parasitics, electrical, corners, routing,
+          placement, grid, sdc, constrained, exceptions, design, size, bench, lock
+    SIGNOFF PASS cdr_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+          levels, goals, faults, record
+
+The four surviving mutants of all logic are the deskew accept flag stuck
+at 1, an elastic buffer write enable stuck at 1, and two faults of the
+sequencer's resume state; the two of control logic are the level
+statistics' slot load inverted and the clock gate enable of level
+statistics stuck at 1.
+
+Top sign-off
+------------
+
+The whole sign-off of ``kabru_cdr`` (c14fa3c, ``-j 12 --record``) followed
+the lane's and took 59 minutes, most of it the DRC deck on 132 windows:
+
+::
+
+    PASS  slack     45 of 45   setup/func/SS 0.033107 ns, mc_frame_strobe to u_frame.strobe_pin
+                               hold/func/FF and hold/shift/FF 0.010227 ns, gen_hist[2].u_engine.ram_wdata[0]
+                               to gen_hist[2].u_engine.ram_wdata[43]/SI
+    PASS  clocks    13 of 13   slew/func/TT 30.1 ps; port_skew/func/SS/core_clk 10.2 ps (at most 44.4);
+                               port_skew/shift/SS/scan_clk 93.7 ps (at most 250)
+    PASS  ir         2 of 2    drop/VSS 1.393 % (at most 1.75), drop/VDD 1.250 %
+    PASS  power     11 of 11   102.3 mW on test=workload at TT, each cdr_lane at its run's 9.081 mW
+    PASS  coverage   3 of 3    lines 99.6 % (1089 of 1093), branches 98.8 % (475 of 481)
+    PASS  mutants    2 of 2    all 86.7 % (26 of 30), control 80 % (16 of 20)
+    PASS  gatesim   20 of 20   ten runs on the synthesized and the final netlist, four starts each
+    PASS  drc        3 of 3    258 rules on 132 of 660 windows; 0 markers beyond the stock rules
+    PASS  levels     1 of 1    cdr_lane: build/signoff/cdr_lane/report.json says PASS
+    PASS  goals      1 of 1    bench_lane_words_per_rx_cycle 1 (at least 1)
+    PASS  lvs, equiv, rtl, crossings, structure, parasitics, electrical, corners, routing,
+          placement, grid, macros, sdc, constrained, exceptions, design, size, bench, lock
+    SIGNOFF PASS kabru_cdr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The bench's directed checks added after this run (68df424) raise the
+mutants caught to 28 of 30 at both levels, with 19 and 18 of 20 in control
+logic, in CI on a fresh clone of that commit.
