@@ -69,3 +69,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lane_words_per_rx_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 61300.0
