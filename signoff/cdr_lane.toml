@@ -32,18 +32,19 @@ modes = ["func"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 
-# In shift mode every data pin is driven and sampled on scan_clk, by the
-# tester or by the top's own scan flops, with the scan ports' budget. The AFE
-# inputs and rx_rst_n are the top's own ports, and the tester's budget counts
-# from the top's mean arrival, which lies at this block's scan_clk pin.
+# In shift mode only the chain's ends and the resets carry data, driven and
+# sampled on scan_clk by the tester or by the top's own scan flops. rx_rst_n
+# is the top's own port, and the tester's budget counts from the top's mean
+# arrival, which lies at this block's scan_clk pin. Every other functional pin
+# is static while shifting and is bounded in the shift SDC without a budget.
 [[timing.port]]
-name = ["afe_data", "afe_err", "afe_mon", "rx_rst_n"]
+name = ["rx_rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 1.5]
 against = "pin"
 
 [[timing.port]]
-name = ["scan_in", "scan_out", "afe_*", "reg_*", "frame_*", "freeze", "hist_*", "lane_status", "core_rst_n", "rx_rst_n"]
+name = ["scan_in", "scan_out", "core_rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]

@@ -18,7 +18,7 @@ set edits_file [env_or LANE_EDITS ""]        ;# optional script run on the floor
 # An aspect near 1 suits the top: eight partitions abutted in one row, with
 # the SRAM strip and channel above, give the die of about 6:1 it needs.
 set target_utilization 0.58
-set growth [env_or LANE_GROWTH 0.12]         ;# 10% measured, scan netlist to routed, and some room
+set growth [env_or LANE_GROWTH 0.08]         ;# 7% measured, scan netlist to routed, and some room
 set aspect 1.0                               ;# height over width
 set core_margin_x 0.540
 set core_margin_y 1.080

@@ -13,16 +13,6 @@ set scenes [open_top_layout $clock_dir/clock_scan.odb]
 protect_afe_nets
 estimate_parasitics -placement
 
-# SCAN_CLK INTO THE PARTITIONS
-# Its branch's delay is set by the AFE nets' shift-mode hold at both corners,
-# which no top cell can mend.
-set afe_line [balance_lane_scan_clock]
-puts $afe_line
-file mkdir $clock_dir/reports
-set out [open $clock_dir/reports/clock.afe.txt w]
-puts $out $afe_line
-close $out
-
 repair_design_all_ports
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

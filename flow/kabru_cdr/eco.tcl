@@ -30,23 +30,13 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
-# SCAN_CLK INTO THE PARTITIONS
-# The AFE nets' shift-mode hold on the routed parasitics, which the estimates
-# of the clock stage miss by tens of ps
-set afe_line [balance_lane_scan_clock {}]
-puts "eco: $afe_line"
-file mkdir $route_dir/reports
-set out [open $route_dir/reports/eco.afe.txt w]
-puts $out $afe_line
-close $out
-
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set limits [limit_violations]
 set broken [tcl::mathop::+ {*}[dict values $limits]]
 puts [format "eco: worst setup %.1f ps, hold %.1f ps, limits broken %s" $setup $hold $limits]
 
-if {$lane_scan_moves > 0 || $setup < 0 || $hold < 0 || $broken > 0} {
+if {$setup < 0 || $hold < 0 || $broken > 0} {
   # ECO ROUND
   # Only what fails is repaired. Cells that stand now are locked while the new
   # and resized ones are legalized, and the nets whose pins changed or moved

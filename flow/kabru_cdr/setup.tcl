@@ -73,10 +73,6 @@ set divider_inverter INVx3_ASAP7_75t_L
 set sram_clock_lead 80                       ;# SRAM clock ahead of its registers
 set scan_delay_cell BUFx4_ASAP7_75t_R       ;# delays scan_clk into the partitions
 set scan_delay_step 15
-# Sizes that the last delay cell of the partitions' scan_clk branch may take,
-# to trim the branch's delay by less than a whole cell
-set scan_delay_trims {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set cfg_shift_lead 100                      ;# cfg_clk registers at most this far ahead of the mean in shift mode
 
 # REPAIR
