@@ -6,7 +6,8 @@ import re
 import shlex
 import subprocess
 import sys
-from collections import defaultdict
+import time
+from collections import defaultdict, deque
 from pathlib import Path
 
 from netlist import CELL_OUTPUTS, NetlistError, read_netlists
@@ -220,37 +221,138 @@ def scan_flops(tracer, module_name, prefix=""):
     return stitched, tied
 
 
-def write_harness(path, module, chains, patterns, cycles, args):
+SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
+
+
+def identifier(name):
+    return name if SIMPLE_NAME.match(name) else f"\\{name} "
+
+
+def bit_reference(bit):
+    """A net bit as Verilog writes it: bus bits keep their index, escaped
+    names get their backslash back."""
+    match = re.match(r"(.+)\[(\d+)\]$", bit)
+    if match and SIMPLE_NAME.match(match.group(1)):
+        return f"{match.group(1)}[{match.group(2)}]"
+    return identifier(bit)
+
+
+def is_combinational(cell):
+    return not re.match(r"(SDF|DFF|DH|DL|ICG|fakeram)", cell)
+
+
+def follow_input(tracer, top_name, bit, depth=4):
+    """From a top input bit, the partition pin that it enters through buffers
+    alone, and the nearest scan flop whose D it reaches through at most depth
+    logic cells (buffers are not counted). Each is (instance path, name) or
+    None."""
+    start = (top_name, (), tracer.of(top_name).find(bit))
+    pending = deque([(start, 0)])
+    seen = {start}
+    partition_pin = None
+    while pending:
+        (module_name, path, net), cost = pending.popleft()
+        connectivity = tracer.of(module_name)
+        steps = []
+        for instance, pin in connectivity.loads.get(net, []):
+            if instance.cell in tracer.modules:
+                inner = path + (instance.name,)
+                if partition_pin is None and cost == 0:
+                    partition_pin = (inner, pin)
+                steps.append(((instance.cell, inner, tracer.of(instance.cell).find(pin)), cost))
+            elif instance.cell.startswith("SDF") and pin == "D":
+                return partition_pin, (path, instance.name)
+            elif is_combinational(instance.cell):
+                weight = 0 if buffer_kind(instance.cell) else 1
+                for out_pin in CELL_OUTPUTS & instance.pins.keys():
+                    out = connectivity.pin_net(instance, out_pin)
+                    if out is not None and cost + weight <= depth:
+                        steps.append(((module_name, path, out), cost + weight))
+        for state, step_cost in steps:
+            if state not in seen:
+                seen.add(state)
+                if step_cost == cost:
+                    pending.appendleft((state, step_cost))
+                else:
+                    pending.append((state, step_cost))
+    return partition_pin, None
+
+
+def scoped(path, name):
+    return ".".join(["dut"] + [identifier(part) for part in path] + [name])
+
+
+def write_harness(path, module, chains, patterns, cycles, clock, held, random_ports, watches, seed):
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;"]
     connections = []
     for port in module.order:
         direction, msb, lsb = module.ports[port]
         width = "" if msb is None else f" [{msb}:{lsb}]"
-        if direction == "output":
-            lines.append(f"  logic{width} {port};")
-        elif port == args.scan_clock:
-            lines.append(f"  logic{width} {port} = 1'b0;")
-        elif port in (args.scan_enable, args.test_mode):
-            lines.append(f"  logic{width} {port} = '1;")
-        elif re.search(r"rst_n|resetn", port):
-            lines.append(f"  logic{width} {port} = '1;")
-        else:
-            lines.append(f"  logic{width} {port} = '0;")
+        initial = f" = {held[port]}" if port in held else ""
+        lines.append(f"  logic{width} {port}{initial};")
         connections.append(f".{port}({port})")
     lines.append(f"  {module.name} dut ({', '.join(connections)});")
     lines.append("")
     for index, (chain_input, _) in enumerate(chains):
         bits = "".join(str(bit) for bit in reversed(patterns[index]))
         lines.append(f"  localparam logic [{cycles - 1}:0] PATTERN_{index} = {cycles}'b{bits};")
+    lines.append("")
+
+    # RANDOM FUNCTIONAL INPUTS
+    lines.append("  task automatic draw;")
+    for port in random_ports:
+        _, msb, lsb = module.ports[port]
+        words = 1 if msb is None else (abs(msb - lsb) + 32) // 32
+        lines.append(f"    {port} = {{{', '.join(['$urandom'] * words)}}};")
+    lines.append("  endtask")
+    lines.append("")
+
+    # TOGGLE COUNTS
+    # Each watched input is sampled just before every rising edge: at the top
+    # port, at the partition pin it enters and at the data input of the
+    # nearest scan flop, with that flop's scan input beside it.
+    for index in range(len(watches)):
+        for kind in ("port", "pin", "data"):
+            lines.append(f"  logic {kind}_last_{index};")
+            lines.append(f"  int {kind}_toggles_{index} = -1;")
+        lines.append(f"  int differs_{index} = -1;")
+    lines.append("  task automatic sample(input int cycle);")
+    for index, watch in enumerate(watches):
+        probes = {"port": bit_reference(watch["bit"])}
+        if watch["pin"]:
+            probes["pin"] = scoped(watch["pin"][0], bit_reference(watch["pin"][1]))
+        if watch["flop"]:
+            flop_path, flop = watch["flop"]
+            probes["data"] = scoped(flop_path + (flop,), "D")
+            scan = scoped(flop_path + (flop,), "SI")
+            lines.append(f"    if (cycle == 0) differs_{index} = 0;")
+            lines.append(f"    else if (({probes['data']} ^ {scan}) === 1'b1) differs_{index}++;")
+        for kind, probe in probes.items():
+            lines.append(f"    if (cycle == 0) {kind}_toggles_{index} = 0;")
+            lines.append(f"    else if (({probe} ^ {kind}_last_{index}) === 1'b1) {kind}_toggles_{index}++;")
+            lines.append(f"    {kind}_last_{index} = {probe};")
+    lines.append("  endtask")
+    lines.append("")
+
+    # SHIFT
+    # Functional inputs take fresh values in both phases of scan_clk, the low
+    # one while the lockup latches are open.
     lines.append("  initial begin")
+    lines.append(f"    process::self().srandom({seed});")
     lines.append(f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin")
     for index, (chain_input, _) in enumerate(chains):
         lines.append(f"      {chain_input} = PATTERN_{index}[cycle];")
-    lines.append(f"      #2.5 {args.scan_clock} = 1'b1;")
+    lines.append("      #1.25 draw();")
+    lines.append("      #1.0 sample(cycle);")
+    lines.append(f"      #0.25 {clock} = 1'b1;")
+    lines.append("      #0.5 draw();")
     outputs = ", ".join(chain_output for _, chain_output in chains)
-    lines.append(f"      #1.25 $display(\"SHIFT %0d %b\", cycle, {{{outputs}}});")
-    lines.append(f"      #1.25 {args.scan_clock} = 1'b0;")
+    lines.append(f"      #0.75 $display(\"SHIFT %0d %b\", cycle, {{{outputs}}});")
+    lines.append(f"      #1.25 {clock} = 1'b0;")
     lines.append("    end")
+    for index in range(len(watches)):
+        lines.append(f"    $display(\"WATCH {index} %0d %0d %0d %0d\", port_toggles_{index}, pin_toggles_{index}, "
+                     f"data_toggles_{index}, differs_{index});")
     lines.append("    $display(\"SHIFT_DONE\");")
     lines.append("    $finish;")
     lines.append("  end")
@@ -271,7 +373,10 @@ def main():
     parser.add_argument("--scan-clock", default="scan_clk")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--test-mode", default="test_mode")
-    parser.add_argument("--extra-cycles", type=int, default=64, help="shifts beyond the longest chain")
+    parser.add_argument("--extra-cycles", type=int, default=512,
+                        help="shifts beyond the longest chain, each carrying one more compared bit through every flop")
+    parser.add_argument("--watch", nargs="*", default=None,
+                        help="functional input bits whose toggles are counted (default: the lowest bit of each)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
@@ -340,6 +445,38 @@ def main():
             out.write(f"{chain_input} -> {chain_output}: {len(flops)} flops, {inversions} inversions\n")
             out.writelines(f"  {flop}\n" for flop in flops)
 
+    # FUNCTIONAL INPUTS
+    # Only the shift controls are held: test_mode and scan_en at 1, scan_clk as
+    # the shift clock and scan_in with the patterns. Every other input takes
+    # random values throughout the shift, the resets and the functional clocks
+    # included. test_mode holds every clock mux on scan_clk and passes each
+    # reset pin straight through the reset synchronizers, and no scan flop,
+    # lockup latch or clock gate has a reset pin, so in shift a clock or reset
+    # pin, like any data pin, can reach a chain only through a fault.
+    held = {args.scan_clock: "1'b0", args.scan_enable: "'1", args.test_mode: "'1"}
+    random_ports = [port for port in top.order
+                    if top.ports[port][0] == "input" and port not in held and port != args.scan_in]
+    other = [port for port in top.order if top.ports[port][0] not in ("input", "output")]
+    if other:
+        stop([f"{args.top} has ports that are neither input nor output: {', '.join(other)}"])
+    if not random_ports:
+        stop([f"{args.top} has no functional input to toggle"])
+    random_bits = sum(len(top.port_bits(port)) for port in random_ports)
+    print(f"held in shift: {args.test_mode} 1, {args.scan_enable} 1, {args.scan_clock} the shift clock, "
+          f"{args.scan_in} shifts the patterns")
+    print(f"random in shift: {len(random_ports)} input ports, {random_bits} bits, a fresh value in each phase")
+
+    lowest_bits = [port if top.ports[port][1] is None else f"{port}[{min(top.ports[port][1:])}]"
+                   for port in random_ports]
+    watch_bits = args.watch if args.watch is not None else lowest_bits
+    watches = []
+    for bit in watch_bits:
+        port = bit.split("[")[0]
+        if port not in random_ports or bit not in top.port_bits(port):
+            stop([f"{bit} is no bit of a functional input of {args.top}"])
+        pin, flop = follow_input(tracer, args.top, bit)
+        watches.append({"bit": bit, "pin": pin, "flop": flop})
+
     # SHIFT SIMULATION
     # Shift mode: every flop takes SI, every clock gate is open and scan_clk
     # reaches every register. Each chain gets its own random pattern, and the
@@ -351,7 +488,7 @@ def main():
     patterns = [[generator.randint(0, 1) for _ in range(cycles)] for _ in chains]
     harness = work / "scan_shift_tb.sv"
     write_harness(harness, top, [(chain_input, chain_output) for chain_input, chain_output, _, _ in chains],
-                  patterns, cycles, args)
+                  patterns, cycles, args.scan_clock, held, random_ports, watches, args.seed)
     cells = work / "cell_models.v"
     write_cell_models(args.cell_models, cells)
     file_list = work / "scan_shift_tb.f"
@@ -359,20 +496,44 @@ def main():
                                    [cells] + args.netlists + args.models + [harness]) + "\n")
     command = args.sim_command.format(files=shlex.quote(str(file_list)), top="scan_shift_tb")
     log = work / "scan_shift_tb.log"
+    started = time.monotonic()
     try:
         with open(log, "w") as out:
             status = subprocess.run(command, shell=True, stdout=out, stderr=subprocess.STDOUT,
                                     timeout=args.timeout).returncode
     except subprocess.TimeoutExpired:
         stop([f"the shift run took more than {args.timeout} s (log {log})"])
+    elapsed = time.monotonic() - started
     lines = log.read_text(errors="replace").splitlines()
     samples = {}
+    counts = {}
     for line in lines:
         words = line.split()
         if len(words) == 3 and words[0] == "SHIFT":
             samples[int(words[1])] = words[2]
-    if status != 0 or "SHIFT_DONE" not in lines or len(samples) != cycles:
-        stop([f"the shift run did not finish (exit {status}, {len(samples)} of {cycles} cycles, log {log})"])
+        elif len(words) == 6 and words[0] == "WATCH":
+            counts[int(words[1])] = [int(word) for word in words[2:]]
+    if status != 0 or "SHIFT_DONE" not in lines or len(samples) != cycles or len(counts) != len(watches):
+        stop([f"the shift run did not finish (exit {status}, {len(samples)} of {cycles} cycles, "
+              f"{len(counts)} of {len(watches)} toggle counts, log {log})"])
+    print(f"shift: {cycles} cycles of {args.scan_clock}, simulation {elapsed:.1f} s")
+
+    # TOGGLES REACHED
+    # Counted at the sample before each rising edge. A watched input that never
+    # toggles where it was followed would make the run prove nothing for it.
+    problems = []
+    print(f"{'input':<18} {'port':>6} {'pin':>6} {'D':>6} {'D != SI':>7}  partition pin, scan flop")
+    for index, watch in enumerate(watches):
+        port_toggles, pin_toggles, data_toggles, differs = counts[index]
+        pin = "/".join(watch["pin"][0]) + "/" + watch["pin"][1] if watch["pin"] else "-"
+        flop = "/".join(watch["flop"][0] + (watch["flop"][1],)) if watch["flop"] else "-"
+        figures = [str(value) if value >= 0 else "-" for value in (port_toggles, pin_toggles, data_toggles, differs)]
+        print(f"{watch['bit']:<18} {figures[0]:>6} {figures[1]:>6} {figures[2]:>6} {figures[3]:>7}  {pin}, {flop}")
+        for name, value in (("the port", port_toggles), ("the partition pin", pin_toggles), ("the flop's D", data_toggles)):
+            if value == 0:
+                problems.append(f"{watch['bit']} never toggled at {name}")
+    if problems:
+        stop(problems)
 
     failures = []
     print(f"{'chain':<14} {'length':>6} {'compared':>8} {'wrong':>6}  first wrong shift")
