@@ -61,7 +61,8 @@
       "+test=hist",
       "+test=lane_access",
       "+test=cfg_phase",
-      "+test=regs"
+      "+test=regs",
+      "+test=settle"
     ]
   },
   "spec": "doc/interface.rst",

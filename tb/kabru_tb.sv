@@ -27,6 +27,7 @@ module kabru_tb;
   logic   cfg_phase;
   logic   aclk;           // AXI master clock, in phase with the block's cfg_clk
   bit     phase_slip = 0;  // repeat the next cfg_phase value once
+  real    core_stop_ns = 0.0;  // hold core_clk low this long after the next falling edge
   longint core_cycles = 0;
 
   // Edges are placed from the start time, so the 888.9 ps period does not
@@ -42,6 +43,11 @@ module kabru_tb;
       core_clk = 1'b1;
       #(next_edge - $realtime);
       core_clk = 1'b0;
+      if (core_stop_ns > 0.0) begin
+        #(core_stop_ns);
+        core_stop_ns = 0.0;
+        next_edge    = $realtime;
+      end
     end
   end
 
@@ -261,6 +267,7 @@ module kabru_tb;
 
 `include "kabru_tb_axi.svh"
 `include "kabru_tb_frames.svh"
+`include "kabru_tb_afe.svh"
 `include "kabru_tb_tests.svh"
 
   // VERDICT
@@ -300,6 +307,7 @@ module kabru_tb;
       "lane_access": test_lane_access();
       "cfg_phase":   test_cfg_phase();
       "regs":        test_regs();
+      "settle":      test_settle();
       default:       fail({"unknown test ", test_name});
     endcase
     $display("test %s: %0.1f ns simulated, %0d core cycles", test_name, $realtime, core_cycles);

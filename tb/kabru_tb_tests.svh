@@ -227,6 +227,24 @@
     $display("lowest lane %0d: %.5f words per rx cycle, +/- %.5f from the one-word synchronizer uncertainty; given to three decimals",
              lowest_lane, lowest, 1.0 / real'(cycles[lowest_lane]));
     $display("FIGURE lane_words_per_rx_cycle %.3f", lowest);
+
+    // PER-LANE RESULTS
+    // check_frame has held FRAME against every strobe, so with no error each
+    // lane released every frame in the common release cycle with the
+    // strobe's index.
+    for (int i = 0; i < LANES; i++) begin
+      bit [31:0] lane_errors;
+      lane_read(i, LR_ERRORS, lane_errors);
+      if (errors == 0)
+        $display("lane %0d: %0d frames released in the common release cycle with the strobe's frame index, none off the cycle",
+                 i, FRAMES);
+      if (lane_errors == '0 && words[i] <= cycles[i] + 1 && words[i] >= cycles[i] - 1)
+        $display("lane %0d: ERRORS %08h, no buffer overflow and no missed frame; %0d words presented in %0d rx cycles of one word each, so no underflow",
+                 i, lane_errors, words[i], cycles[i]);
+      else
+        fail($sformatf("lane %0d: ERRORS %08h, %0d words presented in %0d rx cycles", i, lane_errors,
+                       words[i], cycles[i]));
+    end
   endtask
 
   // CORE RESET
@@ -319,6 +337,61 @@
       status_expect = 8'hFF;
     end
     check_errors(8'hFF);
+
+    // SHORT CORE RESETS AGAINST EACH LANE'S RX CLOCK
+    // Each reset lasts a fraction of a core cycle and ends just before an
+    // rx_clk edge of the aimed lane, and the core edge that follows comes
+    // after that rx edge. After a core reset only a new request may move a
+    // lane's AFE configuration pins. The lane sends it once its synchronized
+    // reset has ended, on the second core edge after the pin rises, and the
+    // request must pass a two-flop synchronizer into rx_clk and the pin
+    // register, so no pin may move before the third rx edge after the third
+    // core edge. The aimed lane has completed three requests since the last
+    // reset, the resend and two offsets, so its request toggle is set and its
+    // pins hold an offset other than the reset value.
+    status_expect   = '0;
+    strobe_interval = 0;
+    set_core_reset(1'b1);
+    wait_core(8);
+    set_core_reset(1'b0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit [CONFIG_PIN_BITS-1:0] held[LANES];
+      real                      next_rx;
+      wait_core(40);
+      for (int step = 0; step < 2; step++) begin
+        bit [5:0] offset;
+        offset = 6'(20 * (step + 1) + lane);
+        lane_write(lane, LR_MON_OFFSET, 32'(offset));
+        for (int cycle = 0; cycle < 100 && afe_mon_offset[lane] !== offset; cycle++)
+          @(posedge core_clk);
+        if (afe_mon_offset[lane] !== offset)
+          fail($sformatf("lane %0d: offset %0d did not reach the AFE pins", lane, offset));
+      end
+      for (int i = 0; i < LANES; i++) held[i] = config_pins(i);
+      forever begin
+        @(posedge core_clk);
+        next_rx = rx_edge_time[lane] + rx_edge_period[lane];
+        while (next_rx < $realtime + 0.01) next_rx += rx_edge_period[lane];
+        if (next_rx - $realtime > 0.4 && next_rx - $realtime < core_period_ns - 0.15) break;
+      end
+      #0.1;
+      core_rst_n = 1'b0;
+      #(next_rx - $realtime - 0.15);
+      core_rst_n = 1'b1;
+      repeat (3) @(posedge core_clk);
+      pins_aimed = lane;
+      for (int i = 0; i < LANES; i++) begin
+        pins_held[i]       = held[i];
+        pins_edges_left[i] = 3;
+      end
+      for (int i = 0; i < LANES; i++) while (pins_edges_left[i] > 0) @(posedge core_clk);
+      for (int cycle = 0; cycle < 100 && afe_mon_offset[lane] !== '0; cycle++)
+        @(posedge core_clk);
+      if (afe_mon_offset[lane] !== '0)
+        fail($sformatf("lane %0d: the reset offset did not reach the AFE pins after a short core reset",
+                       lane));
+    end
+    $display("a core reset aimed at each lane's rx_clk left every lane's AFE pins still until its own request");
   endtask
 
   // AXI RESET
@@ -735,30 +808,24 @@
     $display("lane 5: lock held through windows of 1024 with LOCK_THRESH 4095");
 
     // LOSS OF LOCK IN CTLE AND IN TRACK
-    // The sequencer must come back to the state it left. Lane 7 reaches
-    // TRACK with short steps, which are then made long, so that a sequencer
-    // that went back through CTLE and DFE would stay there long enough to be
-    // seen.
-    status_expect = 8'h13;
-    set_word(6, NULL_DATA, NULL_ERR);
-    set_word(7, NULL_DATA, NULL_ERR);
-    lane_write(6, LR_SEQ_CFG, 32'd600);
-    lane_write(6, LR_CTRL, 32'h1);
-    lane_write(7, LR_SEQ_CFG, 32'd32);
-    lane_write(7, LR_CTRL, 32'h1);
-    wait_state(6, 3, 3000);
-    set_word(6, EARLY_DATA, EARLY_ERR);
-    while (shadow_locked[6]) @(posedge core_clk);
-    wait_state(6, 2, 400);
-    set_word(6, NULL_DATA, NULL_ERR);
-    while (!shadow_locked[6]) @(posedge core_clk);
-    for (int poll = 0; poll < 20; poll++) begin
-      lane_read(6, LR_STATUS, value);
-      if (value[6:4] !== 3'd2) break;
+    // The sequencer must come back to the state it left, and an interrupted
+    // CTLE step must go on with the words it had left: lanes 0, 2 and 6 lose
+    // lock well into CTLE, and the words they present in CTLE, before the
+    // loss and after it, must add up to STEP_WORDS. Lane 7 reaches TRACK with
+    // short steps, which are then made long, so that a sequencer that went
+    // back through CTLE and DFE would stay there long enough to be seen.
+    status_expect = 8'h12;
+    for (int i = 0; i < LANES; i++) begin
+      if (i != 0 && i != 2 && i != 6 && i != 7) continue;
+      set_word(i, NULL_DATA, NULL_ERR);
+      lane_write(i, LR_SEQ_CFG, (i == 7) ? 32'd32 : 32'(CTLE_WORDS));
+      lane_write(i, LR_CTRL, 32'h1);
     end
-    if (value[6:4] !== 3'd3)
-      fail($sformatf("lane 6 STATUS %08h after it locked again in CTLE", value));
-    $display("lane 6 went back to CTLE after a loss of lock there");
+    fork
+      ctle_interrupted(0);
+      ctle_interrupted(2);
+      ctle_interrupted(6);
+    join
 
     wait_state(7, 5, 3000);
     lane_write(7, LR_SEQ_CFG, 32'd600);
@@ -779,6 +846,58 @@
     end
     $display("lane 7 went back to TRACK after a loss of lock there");
     check_errors(8'hFF, 2'b00);
+  endtask
+
+  // Reads STATUS until the sequencer state is not the one given, and returns
+  // the new state and the WORDS count read right after. The pause between
+  // reads lets other lanes' polls take the AXI port.
+  localparam int CTLE_WORDS = 600;
+
+  task automatic leave_state(input int lane, input int state, input int unsigned timeout_cycles,
+                             output int next_state, output bit [31:0] words);
+    bit [31:0] value;
+    longint    start;
+    start = core_cycles;
+    lane_read(lane, LR_STATUS, value);
+    while (int'(value[6:4]) == state && core_cycles - start < timeout_cycles) begin
+      wait_core(12);
+      lane_read(lane, LR_STATUS, value);
+    end
+    next_state = int'(value[6:4]);
+    lane_read(lane, LR_WORDS, words);
+  endtask
+
+  task automatic ctle_interrupted(input int lane);
+    int        state;
+    bit [31:0] entered;
+    bit [31:0] left;
+    bit [31:0] resumed;
+    bit [31:0] done;
+    longint    in_ctle;
+    wait_core(CTLE_WORDS);
+    state = 0;
+    while (state < 3) leave_state(lane, state, 3000, state, entered);
+    if (state != 3) fail($sformatf("lane %0d went to state %0d, not CTLE", lane, state));
+    wait_core(250);
+    set_word(lane, EARLY_DATA, EARLY_ERR);
+    leave_state(lane, 3, 600, state, left);
+    if (state != 2)
+      fail($sformatf("lane %0d went from CTLE to state %0d on a loss of lock", lane, state));
+    set_word(lane, NULL_DATA, NULL_ERR);
+    while (!shadow_locked[lane]) @(posedge core_clk);
+    leave_state(lane, 2, 600, state, resumed);
+    if (state != 3)
+      fail($sformatf("lane %0d went to state %0d after it locked again in CTLE", lane, state));
+    leave_state(lane, 3, 3000, state, done);
+    if (state != 4) fail($sformatf("lane %0d went from CTLE to state %0d", lane, state));
+    // Each count is read up to two reads after the change it marks, while
+    // three lanes share the AXI port.
+    in_ctle = longint'(left - entered) + longint'(done - resumed);
+    if (in_ctle < CTLE_WORDS - 150 || in_ctle > CTLE_WORDS + 150)
+      fail($sformatf("lane %0d presented about %0d words in CTLE, %0d before a loss of lock and %0d after it, for STEP_WORDS %0d",
+                     lane, in_ctle, left - entered, done - resumed, CTLE_WORDS));
+    $display("lane %0d: about %0d words in CTLE before a loss of lock there and %0d after, STEP_WORDS %0d",
+             lane, left - entered, done - resumed, CTLE_WORDS);
   endtask
 
   // LMS
@@ -1204,12 +1323,14 @@
     // bound counts from the write. The monitor offset moves while a closed
     // period waits for the clear, and moves back after it: each update must
     // keep the bin of its own period, so both offsets' bins hold whole words
-    // of their own offset.
+    // of their own offset. At offset 62 no sample of the fixed words is a
+    // hit, and at the lane's own offset every +1 and +3 symbol is, so an
+    // update filed under the other offset shows in any level it reaches.
     begin
       longint    start;
       longint    other_words;
       bit [5:0]  moved;
-      moved = offset + 6'd20;
+      moved = 6'd62;
       start = core_cycles;
       write_word(16'h0000 + TR_HIST_CLEAR, 32'(1) << lane);
       top_read(TR_HIST_CLEAR, value);
@@ -1779,4 +1900,93 @@
     check_read(bin_address(lane, 8'd77, 1'b1), "bin without tag");
     check_read(bin_address((lane + 1) % LANES, 8'd77, 1'b0), "bin of another lane");
     check_read(bin_address(lane, 8'd255, 1'b1), "last bin");
+  endtask
+
+  // SETTLE FLOOR
+  // Every lane sweeps the monitor offset, one period of 16 words at each
+  // offset, with SETTLE below its floor, so the floor alone decides how many
+  // words are blanked after each change. No strobe comes during the sweep,
+  // so each buffer is empty when an acknowledge returns. Two offsets of each
+  // lane have their bins read back and placed in the words its AFE sent.
+  task automatic test_settle();
+    localparam int SWEEP_CYCLES = 1200;
+    localparam int VISITS       = 2;
+    bit [31:0] value;
+    longint    quiet_word[LANES];
+    realtime   quiet_time;
+    int        lanes_judged;
+
+    for (int i = 0; i < LANES; i++) set_channel(i);
+    start_words();
+    bring_up(32'h3, 32'h0105_0010, 32'd128, 150);
+    strobe_interval = 0;
+    wait_core(200);
+    for (int i = 0; i < LANES; i++) quiet_word[i] = words_seen[i];
+    quiet_time = $realtime;
+    wait_core(SWEEP_CYCLES);
+
+    // BINS
+    // A lane whose loop model lost lock meanwhile blanked for that too, and
+    // is not judged.
+    lanes_judged = 0;
+    for (int i = 0; i < LANES; i++) begin
+      int visits;
+      if (lock_changed_time[i] > quiet_time || !shadow_locked[i]) continue;
+      lanes_judged++;
+      visits = 0;
+      for (int visit = 0; visit + 1 < offset_edge[i].size() && visits < VISITS; visit++) begin
+        bit placed;
+        if (offset_edge[i][visit] < quiet_word[i]) continue;
+        check_visit_bins(i, visit, placed);
+        if (placed) visits++;
+      end
+      if (visits < VISITS)
+        fail($sformatf("lane %0d: the bins of only %0d offsets were placed in its AFE words", i,
+                       visits));
+    end
+    words_on = 1'b0;
+    $display("bins of %0d offsets in each of %0d lanes placed %0d words after the offset reached the AFE pins",
+             VISITS, lanes_judged, SETTLE_FLOOR);
+    if (lanes_judged < LANES - 2) fail($sformatf("only %0d lanes held their lock", lanes_judged));
+
+    // WRITES WHILE FULL
+    // core_clk stops long enough for every buffer to fill and then drop the
+    // words that follow, and is then restarted. The AFE sends the null word,
+    // whose correlations are all zero, except while the buffers are surely
+    // full, when it sends all +3 with err set. Those words must all be
+    // dropped, so no weight may move, at the largest LMS step. Each run
+    // between stops pops 17 words, so over 16 stops the head of every buffer
+    // waits at each of its entries once.
+    for (int i = 0; i < LANES; i++) begin
+      set_word(i, NULL_DATA, NULL_ERR);
+      lane_write(i, LR_LMS_STEP, 32'h0000_AAAA);
+    end
+    wait_core(200);
+    begin
+      int held[LANES][N_INTEG];
+      for (int i = 0; i < LANES; i++)
+        for (int j = 0; j < N_INTEG; j++) held[i][j] = pin_weight(i, j);
+      status_expect = '0;
+      for (int round = 0; round < EB_DEPTH; round++) begin
+        repeat (EB_DEPTH) @(posedge core_clk);
+        core_stop_ns = 24.0;
+        @(negedge core_clk);
+        #20.0;
+        for (int i = 0; i < LANES; i++) set_word(i, UP_DATA, UP_ERR);
+        @(posedge core_clk);
+        for (int i = 0; i < LANES; i++) set_word(i, NULL_DATA, NULL_ERR);
+      end
+      wait_core(200);
+      for (int i = 0; i < LANES; i++)
+        for (int j = 0; j < N_INTEG; j++)
+          if (pin_weight(i, j) != held[i][j])
+            fail($sformatf("lane %0d weight %0d moved from %0d to %0d: a word that came while its buffer was full was presented",
+                           i, j, held[i][j], pin_weight(i, j)));
+    end
+    for (int i = 0; i < LANES; i++) begin
+      lane_read(i, LR_ERRORS, value);
+      if (!value[0]) fail($sformatf("lane %0d ERRORS %08h: its buffer never dropped a word", i, value));
+    end
+    $display("%0d stops of core_clk filled every buffer; no word that came while full was presented",
+             EB_DEPTH);
   endtask
