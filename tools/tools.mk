@@ -7,6 +7,21 @@ SIGNOFF ?= signoff
 
 # Harness runs of the own checks: four states, no cell delays.
 SIM_HARNESS = $(SIM) sim -nospecify -f {files} --top {top}
+
+# Bench run on netlists: $(1) argument file, $(2) bench top, $(3) design top,
+# $(4) plusargs, $(5) seed, $(6) log. The design starts from a random two-state
+# state, as its registers would at power-on. In four states the zero-delay
+# cells of cfg_clk switch before the bench's AXI clock (an NBA copy of
+# cfg_phase) in the same time step, so the bench samples the slave's outputs
+# after the edge that changes them and misses handshakes. The exit status and
+# wall time go to $(6:.log=.status) for the record to judge.
+define simulate_netlists
+	@echo "simulation of $(2) on netlists, log $(6)"
+	@start=$$(date +%s); status=0; \
+	$(SIM) sim -nospecify --timescale 1ns/1ps --threads $(TOOL_THREADS) --seed $(5) \
+	  --two-state=random:$(5) --two-state-module $(3) -f $(1) --top $(2) $(4) > $(6) 2>&1 || status=$$?; \
+	echo "exit $$status wall $$(( $$(date +%s) - start ))" | tee $(6:.log=.status)
+endef
 PYTHON  ?= /usr/bin/python3
 
 FLOW_HOME    ?= /opt/orfs/flow
