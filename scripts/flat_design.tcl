@@ -201,14 +201,25 @@ proc load_flat_design {} {
       ::sta::set_disable_timing {*}[lrange $args 0 end-1] $kept
     }
   }
-  # The top's port budgets count from the mean clock arrival at the top's own
-  # registers, which is what sign-off measures with the partitions as views.
-  # Flat, the partitions' registers would join that mean and move it by the
-  # partitions' own insertion, so they are left out of the registers that the
-  # constraints' arrival helpers see while the top's SDC is read.
+  # PORT BUDGET REFERENCE
+  # The top's port budgets count from the mean clock arrival at the registers
+  # that the top's constraints see. Chip integration reads the block through
+  # its hand-off view, written from the top's database, in which the
+  # partitions are timing views: its clock pins give the insertion to the
+  # top's own registers (at SS from 51 ps at the cfg_clk divider to 466 ps),
+  # and each partition's registers lie inside that partition's arcs. Flat,
+  # the partitions' registers would join the mean and move it, so by default
+  # they are left out of what the constraints' arrival helpers see. With
+  # FLAT_PORT_REFERENCE = block every register of the block counts, for
+  # comparison.
   set ::flat_lanes $lanes
+  set reference [setting FLAT_PORT_REFERENCE top]
+  if {$reference ni {block top}} {
+    stop_run "FLAT_PORT_REFERENCE is $reference, not block or top"
+  }
+  puts "port budget reference: mean arrival at the registers of the [expr {$reference eq "top" ? "top alone" : "whole block"}]"
   set wrapped {}
-  foreach command {::all_registers ::sta::all_registers} {
+  foreach command [expr {$reference eq "top" ? {::all_registers ::sta::all_registers} : {}}] {
     if {[info commands $command] ne ""} {
       rename $command ${command}_of_design
       proc $command {args} [format {
