@@ -44,6 +44,7 @@ flat_placed = $(flat_design) --top-netlist $(CHECK_TOP_PLACED) --partition-netli
 flat_modes = --mode func=constraints/$(TOP).func.sdc --mode shift=constraints/$(TOP).shift.sdc \
   --partition-mode func=constraints/$(LANE).func.sdc --partition-mode shift=constraints/$(LANE).shift.sdc
 gray_limits = --delay-limit $(GRAY_DELAY_LIMIT) --spread-limit $(GRAY_SPREAD_LIMIT)
+gray_crossings = --crossings $(LANE)=signoff/$(LANE).toml --crossings $(TOP)=signoff/$(TOP).toml
 clock_limits = --insertion-limit $(CORE_INSERTION_LIMIT) --skew-limit $(CORE_SKEW_LIMIT) \
   --cfg-insertion-limit $(CFG_INSERTION_LIMIT) --rx-skew-limit $(RX_SKEW_LIMIT)
 
@@ -78,12 +79,13 @@ check-clock-tree-placed:
 # GRAY BUSES
 check-gray-buses:
 	$(PYTHON) scripts/gray_buses.py $(flat_final) --mode func=constraints/$(TOP).func.sdc \
-	  --partition-mode func=constraints/$(LANE).func.sdc --corners $(CHECK_CORNERS) $(gray_limits) \
+	  --partition-mode func=constraints/$(LANE).func.sdc $(gray_crossings) --corners $(CHECK_CORNERS) $(gray_limits) \
 	  --log-dir $(CHECK_LOGS)/gray_buses
 
 check-gray-buses-placed:
 	$(PYTHON) scripts/gray_buses.py $(flat_placed) --mode func=constraints/$(TOP).func.sdc \
-	  --partition-mode func=constraints/$(LANE).func.sdc --corners $(CHECK_CORNERS) $(gray_limits) --ideal-clocks \
+	  --partition-mode func=constraints/$(LANE).func.sdc $(gray_crossings) --corners $(CHECK_CORNERS) $(gray_limits) \
+	  --ideal-clocks \
 	  --log-dir $(CHECK_LOGS)/gray_buses_placed
 
 # SLVT SHARE AND UTILIZATION
@@ -113,11 +115,17 @@ check-four-state-netlist:
 	  --cell-models $(CHECK_CELL_MODELS) --work $(CHECK_LOGS)/four_state/netlist_$(TOP)
 
 # SCAN SHIFT THROUGH EVERY CHAIN
+# Every functional input toggles at random while the chains shift. The inputs
+# below have their toggles counted at the pin and at the flop they reach.
+SCAN_WATCH = afe0_data[0] afe2_data[63] afe4_err[17] afe7_mon[31] rx_clk3 rx_rst_n5 core_clk core_rst_n \
+  s_axi_aresetn s_axi_awaddr[8] s_axi_wdata[31] cfg_phase mc_frame_strobe mc_freeze
+
 check-scan-shift:
 	$(need_simulator)
 	$(PYTHON) scripts/scan_shift.py --sim-command '$(SIM_HARNESS)' --top $(TOP) \
 	  --netlists $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) --models $(CHECK_SRAM_MODEL) \
-	  --cell-models $(CHECK_CELL_MODELS) --work $(CHECK_LOGS)/scan_shift
+	  --cell-models $(CHECK_CELL_MODELS) --watch $(foreach bit,$(SCAN_WATCH),'$(bit)') \
+	  --work $(CHECK_LOGS)/scan_shift
 
 # BAD INPUTS
 # Each check must fail on its case in tests/cases, on the figure the case
@@ -138,9 +146,10 @@ test-checks:
 	  $(clock_limits) --log-dir $(CHECK_CASES)/clock_tree > $(CHECK_CASES)/clock_tree.txt
 	grep -q 'rx_clk0 skew in u_lane0 .* FAIL' $(CHECK_CASES)/clock_tree.txt
 	! $(PYTHON) scripts/gray_buses.py $(case_design) --mode func=tests/cases/flat_case_top.sdc \
-	  --partition-mode func=tests/cases/flat_case_part.sdc $(gray_limits) --log-dir $(CHECK_CASES)/gray_buses \
-	  > $(CHECK_CASES)/gray_buses.txt
-	grep -q '^FAIL ss u_lane0/u_read.u_write_sync.meta: spread' $(CHECK_CASES)/gray_buses.txt
+	  --partition-mode func=tests/cases/flat_case_part.sdc --crossings flat_case_part=tests/cases/gray_buses_missing.toml \
+	  $(gray_limits) --log-dir $(CHECK_CASES)/gray_buses > $(CHECK_CASES)/gray_buses.txt
+	grep -q '^FAIL top ss u_lane0/u_write.write_gray: spread' $(CHECK_CASES)/gray_buses.txt
+	grep -q '^FAIL partition ss u_read.read_gray: no register of this name' $(CHECK_CASES)/gray_buses.txt
 	! $(PYTHON) scripts/level_figures.py --pnr '$(PNR)' --lefs $(CELL_LEFS) --partition level_case_lane \
 	  --partition-layout tests/cases/level_case_lane.def --top-layout tests/cases/level_case_top.def \
 	  --top-lefs tests/cases/level_case_lane.lef --slvt-max $(SLVT_MAX) \
@@ -154,4 +163,93 @@ test-checks:
 	! $(PYTHON) scripts/scan_shift.py --sim-command '$(SIM_HARNESS)' --top scan_chain_case \
 	  --netlists tests/cases/scan_chain_dead_enable.v --cell-models $(CHECK_CELL_MODELS) \
 	  --work $(CHECK_CASES)/scan_shift > $(CHECK_CASES)/scan_shift.txt
-	grep -Eq '^scan_in\[1\] +2 +[0-9]+ +[1-9]' $(CHECK_CASES)/scan_shift.txt
+	grep -Eq '^scan_in\[1\] +2 +[0-9]+ +[1-9][0-9]* +[0-9]+$$' $(CHECK_CASES)/scan_shift.txt
+	! $(PYTHON) scripts/scan_shift.py --sim-command '$(SIM_HARNESS)' --top select_case_top \
+	  --netlists tests/cases/scan_shift_functional_select.v --cell-models $(CHECK_CELL_MODELS) \
+	  --work $(CHECK_CASES)/scan_shift_select > $(CHECK_CASES)/scan_shift_select.txt
+	grep -Eq '^scan_in\[0\] +2 +[0-9]+ +0 +-$$' $(CHECK_CASES)/scan_shift_select.txt
+	grep -Eq '^scan_in\[1\] +2 +[0-9]+ +[1-9][0-9]* +[0-9]+$$' $(CHECK_CASES)/scan_shift_select.txt
+
+# PLACED CELLS
+# Cells of each final database by class, beside the synthesized counts, and
+# the block's total over the lanes and the top, as a table for the plan. It
+# judges nothing, so it stays out of checks.
+PLACED_CELLS ?= $(CHECK_LOGS)/placed_cells
+PLACED_LANE_COUNTS ?= $(BUILD)/$(LANE)/synth/$(LANE).counts.txt
+PLACED_TOP_COUNTS  ?= $(BUILD)/$(TOP)/synth/$(TOP).counts.txt
+placed_env = PLACED_DB=$(1) PLACED_COUNTS=$(2) PLACED_RECORD=$(PLACED_CELLS)/$(3).record
+
+# One level: $(1) environment, $(2) log name
+define count_placed
+	@$(1) $(PNR) -threads 1 -exit scripts/placed_cells.tcl > $(PLACED_CELLS)/$(2).log 2>&1 \
+	  || { grep -E '^ERROR|^Error' $(PLACED_CELLS)/$(2).log || tail -n 5 $(PLACED_CELLS)/$(2).log; exit 1; }
+	@grep -h ' cells synthesized ' $(PLACED_CELLS)/$(2).log
+endef
+
+.PHONY: placed-cells
+placed-cells:
+	@mkdir -p $(PLACED_CELLS)
+	@rm -f $(PLACED_CELLS)/*.record $(PLACED_CELLS)/placed_cells.rst
+	$(call count_placed,$(call placed_env,$(CHECK_LANE_FINAL)/$(LANE).odb,$(PLACED_LANE_COUNTS),$(LANE)),$(LANE))
+	$(call count_placed,$(call placed_env,$(CHECK_TOP_FINAL)/$(TOP).odb,$(PLACED_TOP_COUNTS),$(TOP)) \
+	  PLACED_PARTITIONS=$(PLACED_CELLS)/$(LANE).record PLACED_TABLE=$(PLACED_CELLS)/placed_cells.rst,$(TOP))
+	@echo
+	@cat $(PLACED_CELLS)/placed_cells.rst
+
+# GRAY BUS REPORT
+# The per-bus report of both levels in runs/, from the same databases as the
+# checks. It names the commit of the databases: this checkout's HEAD, and
+# whether its tree was clean, unless the release run passes its own.
+RELEASE_COMMIT ?= $(shell git rev-parse --short HEAD)
+RELEASE_TREE   ?= $(if $(shell git status --porcelain),modified,clean)
+GRAY_REPORT    ?= runs/gray_buses.rst
+
+.PHONY: gray-report test-gray-report
+gray-report:
+	$(PYTHON) scripts/gray_buses.py $(flat_final) --mode func=constraints/$(TOP).func.sdc \
+	  --partition-mode func=constraints/$(LANE).func.sdc $(gray_crossings) --corners ss ff $(gray_limits) \
+	  --rst $(GRAY_REPORT) --commit '$(RELEASE_COMMIT)' --tree $(RELEASE_TREE) --log-dir $(CHECK_LOGS)/gray_report
+
+# A bus that the case partition does not have must fail the report by name.
+test-gray-report:
+	@mkdir -p $(CHECK_CASES)
+	! $(PYTHON) scripts/gray_buses.py $(case_design) --mode func=tests/cases/flat_case_top.sdc \
+	  --partition-mode func=tests/cases/flat_case_part.sdc --crossings flat_case_part=tests/cases/gray_buses_missing.toml \
+	  $(gray_limits) --rst $(CHECK_CASES)/gray_buses_missing.rst --commit case --tree clean \
+	  --log-dir $(CHECK_CASES)/gray_report > $(CHECK_CASES)/gray_report.txt
+	grep -q '^FAIL top ff u_lane1/u_read.read_gray: no register of this name' $(CHECK_CASES)/gray_report.txt
+	grep -q '^- top ss u_lane0/u_read.read_gray: no register of this name' $(CHECK_CASES)/gray_buses_missing.rst
+	grep -A 2 '^   \* - ``u_lane1/u_read.read_gray``' $(CHECK_CASES)/gray_buses_missing.rst | grep -q 'none found'
+	grep -q '^FAIL, ' $(CHECK_CASES)/gray_buses_missing.rst
+
+# WORKLOAD ON THE FINAL NETLISTS
+# The bench's sustained workload on both final netlists together, the top's
+# with the lane's under every instance, and its record in runs/.
+WORKLOAD_TEST   ?= workload
+WORKLOAD_SEED   ?= 1
+WORKLOAD_BENCH   = kabru_tb
+WORKLOAD_DIR     = $(CHECK_LOGS)/final_workload
+WORKLOAD_RECORD ?= runs/final_netlist_workload.rst
+workload_netlists = $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+
+.PHONY: final-workload
+final-workload:
+	$(PYTHON) scripts/final_workload.py files --design designs/$(TOP).json --bench-top $(WORKLOAD_BENCH) \
+	  --sources $(PACKAGE) --netlists $(workload_netlists) --models $(CHECK_SRAM_MODEL) \
+	  --cell-models $(CHECK_CELL_MODELS) --work $(WORKLOAD_DIR)
+	$(call simulate_netlists,$(WORKLOAD_DIR)/bench.f,$(WORKLOAD_BENCH),$(TOP),+test=$(WORKLOAD_TEST) +seed=$(WORKLOAD_SEED),$(WORKLOAD_SEED),$(WORKLOAD_DIR)/$(WORKLOAD_TEST).log)
+	$(PYTHON) scripts/final_workload.py record --log $(WORKLOAD_DIR)/$(WORKLOAD_TEST).log --test $(WORKLOAD_TEST) \
+	  --netlists $(workload_netlists) --seed $(WORKLOAD_SEED) --commit '$(RELEASE_COMMIT)' --tree $(RELEASE_TREE) \
+	  --out $(WORKLOAD_RECORD)
+
+# The case log lacks lane 3's buffer line and lane 7's words, so its record
+# must fail on both.
+.PHONY: test-final-workload
+test-final-workload:
+	@mkdir -p $(CHECK_CASES)
+	! $(PYTHON) scripts/final_workload.py record --log tests/cases/workload_lane_missing.log --seed 1 \
+	  --netlists tests/cases/flat_case_part.v --out $(CHECK_CASES)/workload_lane_missing.rst \
+	  > $(CHECK_CASES)/workload_lane_missing.txt
+	grep -q 'no bench line shows no buffer overflow or underflow for lane(s) 3$$' $(CHECK_CASES)/workload_lane_missing.txt
+	grep -q 'no bench line shows words per rx_clk cycle for lane(s) 7$$' $(CHECK_CASES)/workload_lane_missing.txt
+	grep -q '^FAIL, 2 problem' $(CHECK_CASES)/workload_lane_missing.rst

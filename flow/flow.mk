@@ -284,15 +284,16 @@ test-pin-order:
 	test ! -e $(BUILD)/tests/pin_order_off_edge.pins.txt
 
 # HAND-OFF
-# Each level's set for chip integration, copied from where its stage wrote it
+# Each level's set for chip integration, copied from where its stage wrote it,
+# and a manifest of every file in the folder with its size and sha256
 HANDOFF      = $(BUILD)/handoff
 LANE_HANDOFF = $(HANDOFF)/$(LANE)
 TOP_HANDOFF  = $(HANDOFF)/$(TOP)
 handoff_views = lef $(addsuffix .lib,$(VIEW_CORNERS))
-handoff_set   = $(addprefix $(1)/$(2).,gds v spef $(handoff_views) func.sdc shift.sdc pins.txt)
+handoff_set   = $(addprefix $(1)/$(2).,odb def gds v spef $(handoff_views) func.sdc shift.sdc pins.txt)
 
-handoff-lane: $(call handoff_set,$(LANE_HANDOFF),$(LANE))
-handoff-top: $(call handoff_set,$(TOP_HANDOFF),$(TOP))
+handoff-lane: $(LANE_HANDOFF)/manifest.txt
+handoff-top: $(TOP_HANDOFF)/manifest.txt
 handoff: handoff-lane handoff-top
 
 define handoff_copy
@@ -300,7 +301,30 @@ define handoff_copy
 	cp $< $@
 endef
 
-$(addprefix $(LANE_HANDOFF)/$(LANE).,gds v spef): $(LANE_HANDOFF)/%: $(LANE_FINAL)/%
+# The manifest fails on a missing or empty file of the set, and on any other
+# file left in the folder by an earlier set.
+define handoff_manifest
+	$(PYTHON) scripts/handoff_manifest.py --folder $(@D) --out $@ $(filter-out scripts/%,$^)
+endef
+
+# The case folder holds an empty DEF and a stray file, and lacks its GDS.
+.PHONY: test-handoff-manifest
+test-handoff-manifest:
+	@mkdir -p $(BUILD)/tests
+	! $(PYTHON) scripts/handoff_manifest.py --folder tests/cases/handoff_bad --out $(BUILD)/tests/handoff_bad.manifest.txt \
+	  tests/cases/handoff_bad/handoff_bad.def tests/cases/handoff_bad/handoff_bad.gds > $(BUILD)/tests/handoff_bad.txt
+	grep -q 'handoff_bad.def is empty' $(BUILD)/tests/handoff_bad.txt
+	grep -q 'handoff_bad.gds is missing' $(BUILD)/tests/handoff_bad.txt
+	grep -q 'handoff_bad.lef.old is not part of the set' $(BUILD)/tests/handoff_bad.txt
+	test ! -e $(BUILD)/tests/handoff_bad.manifest.txt
+
+$(LANE_HANDOFF)/manifest.txt: $(call handoff_set,$(LANE_HANDOFF),$(LANE)) scripts/handoff_manifest.py
+	$(handoff_manifest)
+
+$(TOP_HANDOFF)/manifest.txt: $(call handoff_set,$(TOP_HANDOFF),$(TOP)) scripts/handoff_manifest.py
+	$(handoff_manifest)
+
+$(addprefix $(LANE_HANDOFF)/$(LANE).,odb def gds v spef): $(LANE_HANDOFF)/%: $(LANE_FINAL)/%
 	$(handoff_copy)
 
 $(addprefix $(LANE_HANDOFF)/$(LANE).,$(handoff_views)): $(LANE_HANDOFF)/%: $(LANE_VIEWS)/%
@@ -315,7 +339,7 @@ $(LANE_HANDOFF)/$(LANE).shift.sdc: $(LANE_SHIFT_SDC)
 $(LANE_HANDOFF)/$(LANE).pins.txt: $(LANE_PINS)
 	$(handoff_copy)
 
-$(addprefix $(TOP_HANDOFF)/$(TOP).,gds v spef): $(TOP_HANDOFF)/%: $(TOP_FINAL)/%
+$(addprefix $(TOP_HANDOFF)/$(TOP).,odb def gds v spef): $(TOP_HANDOFF)/%: $(TOP_FINAL)/%
 	$(handoff_copy)
 
 $(addprefix $(TOP_HANDOFF)/$(TOP).,$(handoff_views)): $(TOP_HANDOFF)/%: $(TOP_VIEWS_DIR)/%

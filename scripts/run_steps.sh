@@ -26,10 +26,12 @@ run_group() {
 # side by side and the steps of a group in order. A step runs even after an
 # earlier one failed, so that one failure does not hide another.
 rm -f "$logs"/*.result
+started=$(date +%s)
 for group in "$@"; do
   run_group "$group" &
 done
 wait
+printf '%-18s %10d s\n' "all steps" $(( $(date +%s) - started ))
 
 passed=0
 failed=0
