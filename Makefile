@@ -141,56 +141,103 @@ test-scripts:
 all: synth-lane synth-top counts equivalence-lane $(FLOW_RESULTS)
 
 # SIGN-OFF
-# Outside CI: rebuilds both levels from synthesis to GDS and views, runs the
-# whole sign-off of the lane and then of the top, each recorded in
-# runs/signoff.csv, and then the own checks on the final databases. The top
-# needs the lane's passing run, so the steps run in this order. A step whose
-# build fails does not run on an older database, since each step makes its
-# inputs first.
-SIGNOFF_JOBS ?= 8
+# Outside CI: rebuilds both levels from synthesis to GDS and views, then runs
+# the whole sign-off of the lane and then of the top, each recorded in
+# runs/signoff.csv, beside the own checks, the Gray-bus report, the workload
+# on the final netlists and the hand-off set. A release run adds --release
+# to SIGNOFF_FLAGS. The top needs the lane's passing run, so those two run in
+# this order. The later steps build nothing, so that no two makes meet on one
+# target, and they run only once the build has passed.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS  = $(BUILD)/signoff-steps
-SIGNOFF_STEPS = "layout signoff-lane signoff-top checks"
+SIGNOFF_GROUPS = "signoff-lane signoff-top" "checks gray-report final-workload handoff"
 
-.PHONY: signoff so-layout so-signoff-lane so-signoff-top so-checks
+.PHONY: signoff so-layout so-signoff-lane so-signoff-top so-checks so-gray-report so-final-workload so-handoff
+# The reports that the run writes into runs/ name the commit and the state of
+# the tree as they were when it started.
+signoff: export RELEASE_COMMIT := $(RELEASE_COMMIT)
+signoff: export RELEASE_TREE := $(RELEASE_TREE)
 signoff:
-	@STEP_PREFIX=so- MAKE='$(MAKE)' bash scripts/run_steps.sh $(SIGNOFF_LOGS) $(SIGNOFF_STEPS)
+	@STEP_PREFIX=so- MAKE='$(MAKE)' bash scripts/run_steps.sh $(SIGNOFF_LOGS)/build layout
+	@STEP_PREFIX=so- MAKE='$(MAKE)' bash scripts/run_steps.sh $(SIGNOFF_LOGS) $(SIGNOFF_GROUPS)
 
 so-layout:
 	$(MAKE) --no-print-directory all
 
-so-signoff-lane: layout-lane
-	$(SIGNOFF) run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(LANE)
+so-signoff-lane:
+	$(SIGNOFF) run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LANE)
 
-so-signoff-top: layout-lane layout-top
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(TOP)
+so-signoff-top:
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 
-so-checks: layout-lane layout-top
+so-checks:
 	$(MAKE) --no-print-directory -k checks
+
+so-gray-report:
+	$(MAKE) --no-print-directory gray-report
+
+so-final-workload:
+	$(MAKE) --no-print-directory final-workload
+
+so-handoff:
+	$(MAKE) --no-print-directory handoff
 
 # CONTINUOUS INTEGRATION
 CI_LOGS = $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+CI_BENCH_CHECKS    ?= lock,design,bench
+CI_COVERAGE_CHECKS ?= coverage
+CI_MUTANT_CHECKS   ?= mutants
 CI_LANE_FLOW ?= place-global-lane
 CI_FLOORPLAN_CHECK ?= check-floorplan
 
-# The two bench runs and the chain from synthesis to the placed lane run side
-# by side.
-CI_GROUPS = "lock test-scripts test-check-floorplan test-checks test-pin-order counts early-top flow-lane equivalence-lane early-lane floorplan-check" \
-            "function-lane" "function-top"
+# CORES
+# The CI machine has 15 cores. Sign-off with -j N runs its tasks on N cores,
+# and each bench model it compiles holds min(N, 4) of them, so the bench,
+# coverage and mutant models of a level are built in runs of their own, side
+# by side. Each build spends most of its time in one compiler job, on the
+# testbench's main file, and the chain ends first, so the cores are counted
+# by phase: 16 while the builds start (chain 4, bench and coverage 1 each,
+# mutants 4 each), 10 while they finish, then 12 for the mutant runs, which
+# set the end of CI. The top's mutant runs take about a quarter longer.
+CI_THREADS          ?= 4
+CI_BENCH_JOBS       ?= 1
+CI_LANE_MUTANT_JOBS ?= 5
+CI_TOP_MUTANT_JOBS  ?= 7
+
+# The chain from synthesis to the placed lane and each level's bench,
+# coverage and mutant runs go side by side.
+CI_GROUPS = "lock test-scripts test-check-floorplan test-checks test-pin-order test-gray-report test-final-workload test-handoff-manifest counts early-top flow-lane equivalence-lane early-lane floorplan-check" \
+            "mutants-top" "mutants-lane" "coverage-top" "coverage-lane" "bench-top" "bench-lane"
 CI_STEPS = $(subst ",,$(CI_GROUPS))
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
-	@MAKE='$(MAKE)' bash scripts/run_steps.sh $(CI_LOGS) $(CI_GROUPS)
+	@MAKE='$(MAKE) TOOL_THREADS=$(CI_THREADS)' bash scripts/run_steps.sh $(CI_LOGS) $(CI_GROUPS)
 
 ci-lock:
 	$(SIGNOFF) lock
 
-ci-function-lane:
-	$(SIGNOFF) run signoff/$(LANE).toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-$(LANE)
+# Function checks of a level: $(1) level, $(2) checks, $(3) cores, $(4) folder
+ci_function = $(SIGNOFF) run signoff/$(1).toml --only $(2) -j $(3) --out $(BUILD)/signoff/$(4)
 
-ci-function-top:
-	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-$(TOP)
+ci-bench-lane:
+	$(call ci_function,$(LANE),$(CI_BENCH_CHECKS),$(CI_BENCH_JOBS),ci-$(LANE))
+
+ci-coverage-lane:
+	$(call ci_function,$(LANE),$(CI_COVERAGE_CHECKS),$(CI_BENCH_JOBS),ci-$(LANE).coverage)
+
+ci-mutants-lane:
+	$(call ci_function,$(LANE),$(CI_MUTANT_CHECKS),$(CI_LANE_MUTANT_JOBS),ci-$(LANE).mutants)
+
+ci-bench-top:
+	$(call ci_function,$(TOP),$(CI_BENCH_CHECKS),$(CI_BENCH_JOBS),ci-$(TOP))
+
+ci-coverage-top:
+	$(call ci_function,$(TOP),$(CI_COVERAGE_CHECKS),$(CI_BENCH_JOBS),ci-$(TOP).coverage)
+
+ci-mutants-top:
+	$(call ci_function,$(TOP),$(CI_MUTANT_CHECKS),$(CI_TOP_MUTANT_JOBS),ci-$(TOP).mutants)
 
 ci-test-scripts: test-scripts
 
@@ -199,6 +246,12 @@ ci-test-check-floorplan: test-check-floorplan
 ci-test-checks: test-checks
 
 ci-test-pin-order: test-pin-order
+
+ci-test-gray-report: test-gray-report
+
+ci-test-final-workload: test-final-workload
+
+ci-test-handoff-manifest: test-handoff-manifest
 
 ci-counts: counts
 
@@ -209,10 +262,11 @@ ci-equivalence-lane: equivalence-lane
 
 ci-early-lane:
 	$(MAKE) --no-print-directory $(LANE_PLACED_DEF)
-	$(SIGNOFF) run signoff/$(LANE).toml --early $(LANE_PLACED_DEF) --out $(BUILD)/signoff/ci-$(LANE).early
+	$(SIGNOFF) run signoff/$(LANE).toml --early $(LANE_PLACED_DEF) -j $(CI_THREADS) --out $(BUILD)/signoff/ci-$(LANE).early
 
 ci-early-top: synth-top
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_SYNTH)/$(TOP).v --out $(BUILD)/signoff/ci-$(TOP).early
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_SYNTH)/$(TOP).v -j $(CI_THREADS) \
+	  --out $(BUILD)/signoff/ci-$(TOP).early
 
 ci-floorplan-check:
 	$(MAKE) --no-print-directory $(CI_FLOORPLAN_CHECK)
