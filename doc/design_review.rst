@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported faults they could show. A second pass over the plan
-added cases C1 to C5. Each row gives the failing case, its severity, the fix
+added cases C1 to C5, and findings of the layout runs after RTL freeze are
+entered as L1 onward. Each row gives the failing case, its severity, the fix
 now in the plan and the interface specification, and the test or run that
 covers it. Bench runs are named by their plusargs.
 
@@ -43,7 +44,9 @@ covers it. Bench runs are named by their plusargs.
        activity detector marks a stopped rx_clk and ``RX_STATUS`` then answers
        with an error.
      - run ``test=lane_access``: accesses to a lane in rx reset and with its
-       rx_clk stopped, and weights at the AFE pins after an rx reset
+       rx_clk stopped, and weights at the AFE pins after an rx reset; run
+       ``test=reset_core``: short core resets against each lane's rx_clk move
+       no AFE pin before the lane's own request
    * - R3
      - A core reset during an outstanding AXI read leaves the slave waiting
        for a response nothing will send. An AXI reset alone lets the slave
@@ -65,7 +68,8 @@ covers it. Bench runs are named by their plusargs.
        level statistics accumulating meanwhile, and one in-flight compare for
        updates, clears and reads.
      - run ``test=hist``: period 16 with continuous bin reads, a clear of a
-       bin under update, saturation
+       bin under update, saturation, and an offset change while updates wait
+       for a clear
    * - R5
      - A clock gate whose enable ignores reset stays closed through reset, so
        registers behind it keep random values and the first update writes a
@@ -84,7 +88,9 @@ covers it. Bench runs are named by their plusargs.
        16 let one word sampled at the old offset through after a frame
        release, which leaves up to 16 words in the elastic buffer.
      - run ``test=hist`` with an AFE model that applies the offset with
-       latency, checked against the reference model
+       latency, checked against the reference model, and run
+       ``test=settle``, which places the bins of single offset visits in the
+       words the AFE sent and counts the words blanked before them
    * - R7
      - Four-level pre-binning needs eight counts per word, and the plan had
        one tree.
@@ -183,7 +189,9 @@ covers it. Bench runs are named by their plusargs.
      - rx reset, loss of lock or a stopped rx_clk holds CTLE and DFE, blanks
        level statistics and discards the partial period, until lock, the
        acknowledge of the resent values and the settle count.
-     - run ``test=reset_rx`` during a sweep and during adaptation
+     - run ``test=reset_rx`` during a sweep and during adaptation, and run
+       ``test=cdr``, in which a CTLE step cut by a loss of lock goes on with
+       the words it had left
    * - C4
      - A strobe during an rx_clk stop marks a late frame-start word whose
        release cycle has passed. The reader stalls on it, the writer
@@ -201,3 +209,18 @@ covers it. Bench runs are named by their plusargs.
      - A hits read keeps the samples of the same RAM read in a holding
        register, which the following samples read of that bin returns.
      - run ``test=hist`` with reads interleaved with updates and clears
+   * - L1
+     - The lane's worst setup path after the second pass was an AFE input,
+       +9.3 ps at ``afe_data[63]`` in the whole sign-off, the path that the
+       plan names as the lane's main risk. The shift constraints timed every
+       functional port as scan_clk data, the AFE inputs at the pin, so about
+       1,000 hold buffers sat on the AFE input paths for shift mode alone.
+     - medium
+     - In shift mode every functional input and output of both levels is a
+       static pin, bounded to one core period with no hold check, since
+       ``scan_en`` holds every scan flop on its scan input. Only
+       ``scan_in*`` and ``scan_out*`` keep the scan port budget. The
+       partition outline was then derived again from the measured growth.
+     - the scan shift simulation, which toggles every functional input on
+       every shift cycle, the shift-mode timing of both levels, and the
+       record *Static functional pins in shift mode*

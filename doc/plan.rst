@@ -19,21 +19,87 @@ Levels
    * - level
      - module
      - instances
-     - planned cells
+     - first estimate
    * - lane partition, hardened
      - ``cdr_lane``
      - 8 (``u_lane0`` to ``u_lane7``)
-     - 24,000
+     - 24,000 cells
    * - top
      - ``kabru_cdr``
      - 1
-     - 13,000 of its own
+     - 13,000 cells of its own
 
 The lane's size is set by ``DFE_TAPS`` (planned 4, allowed 2 to 8). Each tap
-adds one correlation tree, one integrator and one weight bus. The value is
-fixed once, after the first synthesis, at the count nearest 24,000 cells, and
-lives in ``kabru_pkg`` so that the top instantiates the lane with no
-parameter override. The counts and the choice are recorded with the runs.
+adds one correlation tree, one integrator and one weight bus. The value was
+fixed once, after the first synthesis, at the count nearest 24,000 cells. No
+allowed value comes near it, so ``DFE_TAPS`` is 8, the largest, and lives in
+``kabru_pkg`` so that the top instantiates the lane with no parameter
+override.
+
+Size
+~~~~
+
+The estimates above, 205,000 cells for the block, were made before the RTL.
+We correct them to the counts of the current databases: synthesis of the
+frozen RTL (bcb045e) and the final databases of the third-pass layouts
+(flow at b8c9881). ``make placed-cells``, run on those databases, prints
+this table from them and the synthesis counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - of which flops
+     - placed standard cells
+     - taps
+     - tie cells
+     - fill
+     - placed with taps, tie cells and fill
+   * - ``cdr_lane``, one of 8
+     - 14,577
+     - 4,669
+     - 16,277
+     - 794
+     - 4
+     - 77,173
+     - 94,248
+   * - ``kabru_cdr``, own cells
+     - 13,150
+     - 4,161
+     - 16,861
+     - 1,648
+     - 5
+     - 202,852
+     - 221,366
+   * - block, 8 x ``cdr_lane`` and the top
+     - 129,766
+     - 41,513
+     - 147,077
+     - 8,000
+     - 37
+     - 820,236
+     - 975,350
+
+Placed standard cells are the synthesized logic with the clock trees, the
+scan lockup latches and the buffers that repair added, tie cells apart. The
+top's row counts its own cells, without the eight lanes and the eight SRAMs.
+The lane places 1,150 fewer standard cells than in the second pass, 1,075
+of them hold buffers that shift mode no longer needs (*Static functional
+pins in shift mode*).
+
+Against the first estimates, the lane synthesizes to 61% of its 24,000
+cells, the top to 101% of its 13,000, and the block to 63% of 205,000, or
+72% counted in placed standard cells.
+
+The shortfall lies in the lane's combinational logic. The lane estimate was
+made for about 4,500 flops (*First synthesis and the choice of DFE_TAPS*),
+and the lane has 4,669, so the flops came within 4% of it. The other 9,908
+cells are about half of the 19,500 that the estimate left for combinational
+logic. The top's estimate held, so the whole difference of the block comes
+from the eight lanes. No logic was added to reach the old figure and no
+function was cut: every unit of the plan is built at the largest
+``DFE_TAPS``.
 
 Clocks and resets
 -----------------
@@ -210,7 +276,13 @@ growth that repair adds. The channel width follows from the top's target and
 is at most 12 um. The figures of the first synthesis and placement are in
 ``runs/``.
 
-At RTL freeze the outlines are:
+At RTL freeze the lane was 73.872 x 75.600 um (5,584.7 um2, 12% growth) and
+the top 590.976 x 103.410 um (61,112.8 um2). Once the functional pins became
+static in shift mode, the lane's hold buffers on the AFE inputs went away and
+its growth from the scan netlist to routing fell from 11% to 7% (2,945.9 um2
+routed), so its utilization fell to 55.1%, outside the 2-point tolerance.
+The outlines were derived again with the measured growth, inside the locked
+outline goals (lane 5,600 um2, top 61,300 um2), and are now:
 
 .. list-table::
    :header-rows: 1
@@ -223,21 +295,21 @@ At RTL freeze the outlines are:
      - die area
    * - ``cdr_lane``
      - 2,752.3 um2
-     - 12%
-     - 5,314.8 um2 of core at 58%
-     - 73.872 x 75.600 um
-     - 5,584.7 um2
+     - 8%
+     - 5,124.9 um2 of core at 58%
+     - 73.008 x 73.440 um
+     - 5,361.7 um2
    * - ``kabru_cdr``
      - 2,401.9 um2 and 5,617.9 um2 of SRAM
      - 17%
      - 16,207.9 um2 beside the partitions at 52%
-     - 590.976 x 103.410 um
-     - 61,112.8 um2
+     - 584.064 x 101.520 um
+     - 59,294.2 um2
 
-The lane's core is rounded up to whole sites and rows (5,345.8 um2). The
+The lane's core is rounded up to whole sites and rows (5,127.0 um2). The
 top's width is eight partition widths, and its height adds a channel of
-8.10 um, the SRAM strip and the AFE wire gap under the partitions, which
-leaves 16,435.0 um2 beside them, so the die is 5.71:1.
+8.37 um, the SRAM strip and the AFE wire gap under the partitions, which
+leaves 16,400.5 um2 beside them, so the die is 5.75:1.
 
 Layers: partitions route signals on M1 to M5 and bring their supply pins out
 on M5. The top routes signals on M1 to M7 and carries power on M8 and M9,

@@ -1,0 +1,506 @@
+Kabru-CDR integration notes
+===========================
+
+Kabru-CDR goes into the chip as one hard block, ``kabru_cdr``, of
+584.064 x 101.520 um. It holds eight copies of the lane partition
+``cdr_lane`` (73.008 x 73.440 um) abutted in one row on its south edge, lane
+i above AFE slice i, and eight ``fakeram_256x64`` SRAMs in a strip above
+them. These notes give what the chip team needs to place, clock, feed and
+test it. Ports, registers and behaviour are specified in *Kabru-CDR
+interface*, and the budgets are derived in *Kabru-CDR design plan*.
+
+The figures here come from the third-pass layouts (RTL bcb045e, flow at
+b8c9881) and from runs on their final databases, in which every check
+passed:
+
+- partial sign-off, ``--only`` slack, clocks, electrical, sdc, constrained
+  and exceptions at both levels, and ir at the top
+- own checks, ``make checks``, the scan shift simulation among them
+- the whole sign-off of both levels in the ``make signoff`` run on a fresh
+  clone of f739752, whose final DEFs equal those of the partial runs (power,
+  IR drop and DRC below are from it)
+
+Hand-off set
+------------
+
+``make handoff`` copies each level's set into ``build/handoff/kabru_cdr``
+and ``build/handoff/cdr_lane``. The chip places ``kabru_cdr`` alone. Its GDS
+already holds the lanes' layout, but its netlist and SPEF hold each lane as
+an instance of ``cdr_lane``, so a flat netlist or flat parasitics need the
+lane's set too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - made from the final database by
+   * - ``.odb``, ``.def``
+     - copying the database and its DEF
+   * - ``.gds``
+     - merging the kit's cell layouts under the routed DEF, cells kept as
+       instances. The top's merges the lane's GDS as well.
+   * - ``.lef``
+     - an abstract with its occupied layers bloated and the pins as placed
+   * - ``.ss.lib``, ``.tt.lib``, ``.ff.lib``
+     - a timing model with the routed SPEF, each corner in a session of its
+       own with only that corner's libraries (at the top, the lane's view of
+       the same corner)
+   * - ``.v``, ``.spef``
+     - writing the netlist and the parasitics
+   * - ``.func.sdc``, ``.shift.sdc``
+     - copying the constraints that sign-off used in each mode
+   * - ``.pins.txt``
+     - listing the signal pins by edge, in order along it
+   * - ``manifest.txt``
+     - listing every file of the set with its size and sha256. It is not
+       written if a file is missing, empty or stray.
+
+The timing views are written from a separate constraint set. It creates the
+clocks of both modes and leaves ``test_mode`` and ``scan_en`` free, so each
+view holds the functional and the shift arcs and the chip picks those of its
+mode. scan_clk is logically exclusive with the functional clocks, and each
+reset synchronizer's test bypass is cut, so a reset pin reaches only its
+synchronizer. The views hold no driving cells and no derates, because the
+chip adds its own, and each output is loaded with 4 fF. cfg_clk is generated
+inside, so its arcs are given against the core_clk pin, and in shift against
+the scan_clk pin.
+
+The abstract of ``kabru_cdr`` obstructs M1 to M9 over the whole die, so
+nothing of the chip is routed across the block.
+
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corner
+   * - ``ss``
+     - SS, 0.63 V, 100 C
+   * - ``tt``
+     - TT, 0.70 V, 25 C
+   * - ``ff``
+     - FF, 0.77 V, 0 C
+
+Sign-off timed both modes at all three corners with 5% derates on cells and
+nets, and measured power, static IR drop and clock slew at TT. The kit has
+one set of RC rules, so one SPEF serves all three corners.
+
+Estimates
+~~~~~~~~~
+
+- The SRAM has a typical view only (TT, 0.7 V, 25 C). It stands in at all three
+  corners, in sign-off and in the top's timing views, and the block's
+  constraints give its arcs a 10% derate where the other cells have 5%.
+  Paths that touch an SRAM are therefore estimates.
+- The SRAM's power is its view's figure plus 3 mW for each SRAM, so the
+  block's power and the IR drop at the top are estimates too.
+- Power comes from a workload run without cell delays, so glitch power is
+  left out.
+- The platform has no layout of the SRAM. It stays an empty cell in the
+  GDS, a black box to DRC and LVS.
+
+Pins
+----
+
+All signal pins of both levels are on M5 at the die's edge.
+
+The 1,792 pins of the south edge are the AFE ports. Those of lane i lie
+between x = 3.804 + 73.008 i and 69.564 + 73.008 i um, each directly below
+the partition pin that it meets. The partition row stands 0.540 um above the
+edge, and each port is a 0.24 um M5 shape joined to its partition pin by a
+separate 0.30 um wire, with no top cell between. Within each lane, from west
+to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports, in this order, each bus from bit 0 up
+     - pins
+     - pitch
+   * - ``afe<i>_data``, ``afe<i>_err``, ``afe<i>_mon``
+     - 128 inputs
+     - 0.240 um
+   * - ``rx_clk<i>``, ``rx_rst_n<i>``
+     - 2
+     - at 36.300 and 36.684 um, plus 73.008 i
+   * - ``afe<i>_pi_code``, ``afe<i>_dfe``, ``afe<i>_ctle``,
+       ``afe<i>_thresh``, ``afe<i>_elevel``, ``afe<i>_mon_offset``
+     - 94 outputs
+     - 0.336 um
+
+The other 147 ports (AXI, ``core_clk``, ``cfg_phase``, ``mc_*``, the
+resets, scan and test) lie in the middle 120 um of the north edge, between
+x = 232.0 and 352.0 um. The pin placer ordered them, so buses
+interleave. ``pins.txt`` gives the positions (``core_clk`` is at x =
+234.108 um).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - period
+     - source and what it needs
+     - inside the block, SS
+   * - ``core_clk``
+     - 888.9 ps
+     - chip PLL, with its tree balanced to our mean arrival (below)
+     - 389.4 to 445.8 ps from the port to the registers through the
+       hierarchy (limit 595), skew 56.4 ps (limit 100), own checks
+   * - ``rx_clk<i>``
+     - 994 ps at the fastest
+     - lane i's AFE, 1.0 GHz up to +0.6% with spread spectrum, asynchronous
+       to all other clocks. The AFE budgets count from its edge at the pin,
+       so nothing needs balancing against it.
+     - 115.4 to 157.6 ps from the pin to the lane's registers, skew
+       42.3 ps (limit 80), own checks
+   * - ``scan_clk``
+     - 5 ns
+     - tester, shift mode only. In functional mode ``test_mode`` is 0 and
+       scan_clk may stand still.
+     - mean arrival at the top's port registers 482.1 ps, partial
+       sign-off
+
+The AXI, ``cfg_phase`` and ``mc_*`` budgets count from the mean clock
+arrival at our port registers, not from the pin, so the chip's registers on
+the other side of these ports must be clocked at about the same time.
+The partial sign-off gives these means:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, func
+     - 425.4 ps
+     - 312.2 ps
+     - 249.8 ps
+   * - ``cfg_clk``, func
+     - 341.5 ps
+     - 241.0 ps
+     - 185.1 ps
+   * - ``scan_clk``, shift
+     - 482.1 ps
+     - 346.4 ps
+     - 270.9 ps
+
+cfg_clk and cfg_phase
+~~~~~~~~~~~~~~~~~~~~~
+
+The block makes cfg_clk (1777.8 ps) itself from core_clk, and keeps it in
+phase with the chip's divided clock, which must clock the AXI master. The
+chip's clock controller drives ``cfg_phase`` high in each core_clk cycle
+that ends on a rising edge of that clock. An ordinary core_clk register at
+the north edge samples it, and the divider follows that register. The
+divider sits on an early tap of the core_clk tree (69.0 ps at SS) and is
+left out of the core_clk skew figure. cfg_clk reaches its registers 345.1 ps
+after the core_clk port at SS (limit 420, own checks).
+
+Neither divider register is reset, and both align themselves within two
+core cycles. A slip of ``cfg_phase`` by one cycle holds cfg_clk one extra
+core cycle and sets ``PHASE_MISMATCH``, and never shortens a phase. Note
+that cfg_clk runs only while ``cfg_phase`` alternates. A ``cfg_phase`` held
+at either level stops cfg_clk, and with it the AXI slave and the release of
+its resets.
+
+Port budgets
+------------
+
+Each input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and each output
+as loaded with 4 fF. The figures are the input and output delays of the
+constraints, counted from the reference edge. For an input they are the
+earliest and latest arrival at the pin, and for an output the receiver's
+hold (negated, as min) and setup (as max).
+
+Functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reference edge
+     - input min / max
+     - output min / max
+   * - ``afe<i>_data``, ``afe<i>_err``, ``afe<i>_mon``
+     - ``rx_clk<i>`` at the pin
+     - 150 / 650 ps
+     -
+   * - ``afe<i>_pi_code``, ``_dfe``, ``_ctle``, ``_thresh``, ``_elevel``,
+       ``_mon_offset``
+     - ``rx_clk<i>`` at the pin
+     -
+     - -50 / 650 ps
+   * - ``s_axi_*`` but ``s_axi_aresetn``
+     - cfg_clk at the mean arrival
+     - 0 / 800 ps
+     - 0 / 800 ps
+   * - ``cfg_phase``, ``mc_frame_strobe``, ``mc_freeze``
+     - core_clk at the mean arrival
+     - 0 / 450 ps
+     -
+   * - ``mc_lane_status``
+     - core_clk at the mean arrival
+     -
+     - 0 / 450 ps
+   * - ``core_rst_n``, ``s_axi_aresetn``, ``rx_rst_n<i>``
+     - none, asynchronous
+     - at most 888.9 ps to their synchronizers, no hold check
+     -
+   * - ``scan_in``, ``scan_out``
+     - none, quiet in this mode
+     - at most 888.9 ps, no hold check
+     - at most 888.9 ps, no hold check
+   * - ``test_mode``, ``scan_en``
+     - held at 0
+     -
+     -
+
+In the partial sign-off the closest port path was ``afe0_elevel[5]`` out
+(+42.9 ps setup at SS). Every path from an input had at least +45.8 ps,
+the worst setup slack of any path to a register at SS.
+
+In shift mode ``scan_en`` holds every scan flop on its scan input and every
+clock gate open, so no register captures a functional input and nothing
+samples a functional output. The functional pins are therefore static while
+shifting. Only the scan ports and the resets are timed on scan_clk, the
+resets because the reset synchronizers pass them straight to the registers
+in this mode.
+
+Shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reference edge
+     - input min / max
+     - output min / max
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - scan_clk at the mean arrival
+     - 0 / 1,500 ps
+     - 0 / 1,500 ps
+   * - ``core_rst_n``, ``s_axi_aresetn``, ``rx_rst_n<i>``
+     - scan_clk at the mean arrival
+     - 0 / 1,500 ps
+     -
+   * - ``afe<i>_*``, ``s_axi_*`` but ``s_axi_aresetn``, ``cfg_phase``,
+       ``mc_*``
+     - none, static
+     - at most 888.9 ps, no hold check
+     - at most 888.9 ps, no hold check
+   * - ``core_clk``, ``rx_clk<i>``
+     - reach no register in this mode
+     -
+     -
+   * - ``test_mode``, ``scan_en``
+     - held at 1
+     -
+     -
+
+The lane's budgets, in its hand-off set, are the top's less 10 ps for the
+top's wire at the AFE pins, and 450 ps for the top's part of each core-side
+path. In shift mode the lane's ``scan_in``, ``scan_out`` and
+``core_rst_n`` have the top's 0 / 1,500 ps, but ``rx_rst_n`` counts from
+scan_clk at the lane's pin with 0 / 1,600 ps. That pin is a wire from the
+top's port, and the top's mean arrival lies between scan_clk at the pin and
+100 ps after it.
+
+Resets
+------
+
+All resets are active low and asynchronous at the pin. Each domain has its
+own synchronizer, which asserts at once and releases on the second edge of
+its domain's clock, so a release needs that clock running. What each reset
+does alone is specified in *Kabru-CDR interface*, section *Clocks and
+resets*. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - released on
+     - alone
+   * - ``core_rst_n``
+     - core_clk, cfg_clk, and each lane's rx_clk for its handshake
+     - every core_clk register of the top and the lanes. Each histogram
+       engine then clears its SRAM in 256 core cycles, and the AXI slave
+       completes an outstanding access with SLVERR. cfg_clk keeps running.
+   * - ``s_axi_aresetn``
+     - cfg_clk
+     - the AXI slave alone, which accepts again once the bridge is idle
+   * - ``rx_rst_n<i>``
+     - ``rx_clk<i>``
+     - lane i's rx_clk logic. Its AFE outputs go to 0, its CDR restarts and
+       its words are dropped. Its registers keep their values and answer.
+
+No order of release is needed, and any reset may be released alone. Note
+that:
+
+- core_clk must run and ``cfg_phase`` alternate for ``core_rst_n`` and
+  ``s_axi_aresetn`` to be released, and ``rx_clk<i>`` must run for
+  ``rx_rst_n<i>``.
+- A lane's elastic buffer leaves reset only when both ``core_rst_n`` and
+  ``rx_rst_n<i>`` are released, and the lane joins the frame at the next
+  ``mc_frame_strobe``. A strobe sent once every lane's buffer has left
+  reset (``EB_RESET`` clear in each lane's ``STATUS``) aligns all lanes.
+- Bin accesses and updates wait while the engines clear their SRAMs after
+  ``core_rst_n``.
+- In shift mode the reset synchronizers pass their pins straight through,
+  so the resets are driven on scan_clk there, with the scan ports' budget.
+
+Supplies
+--------
+
+The block has one supply, VDD and VSS. Its grid carries the current down
+from M9 and M8 through M7 and M6 to the partitions' M5 straps, the SRAMs'
+M4 rails and the top's rows. The abstract's supply pins are the top's
+straps, on M9 above all, and the chip connects to them at the bump sites
+below.
+
+Sign-off feeds the grid on each M9 strap under a bump pad, at the height
+of the pad's row, which gives 44 points for VDD and 45 for VSS. The 30 pads
+of 16 um stand 15 in each row on a 38 um pitch from x = 26.032 um, and VDD
+and VSS alternate along each row and from row to row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - VDD pad centres
+     - VSS pad centres
+   * - y = 25.380 um (a quarter of the height)
+     - x = 26.032 + 76 k um, k = 0 to 7
+     - x = 64.032 + 76 k um, k = 0 to 6
+   * - y = 76.140 um (three quarters)
+     - x = 64.032 + 76 k um, k = 0 to 6
+     - x = 26.032 + 76 k um, k = 0 to 7
+
+The supplies are ideal at those points, so any drop above the bumps is the
+chip's. The static drop budget of 2.5% per rail is shared between the
+levels, because their drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD, TT
+     - VSS, TT
+     - run
+   * - ``kabru_cdr``, bumps to the lanes' pins
+     - 1.75%
+     - 1.14% (7.95 mV, at ``u_lane7``)
+     - 1.32% (9.21 mV, at ``u_lane0``)
+     - third pass, whole sign-off
+   * - ``kabru_cdr``, its own cells and SRAMs only
+     -
+     - 0.62% (4.31 mV)
+     - 0.56% (3.94 mV)
+     - third pass, partial sign-off
+   * - ``cdr_lane``, its pins to its cells
+     - 0.75%
+     - 0.21%
+     - 0.23%
+     - third pass, whole sign-off
+
+The partial run counted the lanes at no current, so its figure shows the
+top's grid alone. The whole sign-off counts each lane at its own run's
+power.
+
+In the whole sign-off the workload at TT took 98.4 mW. Of these, the eight
+lanes took 68.8 mW (8.60 mW each, from the lane's sign-off), the eight
+SRAMs 28.0 mW, since each counts at its view's figure plus 3 mW, and the
+top's own cells 1.7 mW.
+
+Scan
+----
+
+The test ports are ``test_mode`` (1 selects scan_clk at every clock mux and
+bypasses the reset synchronizers), ``scan_en`` (shift enable, also the test
+enable of the clock gates), ``scan_clk``, ``scan_in[7:0]`` and
+``scan_out[7:0]``.
+
+Chain i enters at ``scan_in[i]`` and runs through lane i: its rx_clk
+segment, a lockup latch, then its core_clk segment, 4,643 flops in all. It
+goes on through the top's scan flops in lane i's column of the die, a
+cfg_clk segment and then a core_clk segment with a lockup latch between them
+where both are present, and leaves at ``scan_out[i]`` through a buffer. Each
+lockup latch is clocked by the earlier segment's clock and is transparent
+while that clock is low. The reset synchronizers and the 20 first stages of
+each lane's synchronizers stay off the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - lockup latches
+     - inversions
+   * - 0
+     - 5,101
+     - 1
+     - 5,253
+   * - 1
+     - 5,202
+     - 1
+     - 5,360
+   * - 2
+     - 5,175
+     - 1
+     - 5,325
+   * - 3
+     - 5,255
+     - 2
+     - 5,417
+   * - 4
+     - 5,101
+     - 2
+     - 5,251
+   * - 5
+     - 5,208
+     - 1
+     - 5,358
+   * - 6
+     - 5,146
+     - 1
+     - 5,294
+   * - 7
+     - 5,111
+     - 1
+     - 5,263
+
+A bit leaves inverted where the count of inversions is odd (chains 0, 2, 3,
+4 and 7). The scan shift check (own checks) shifted a random pattern
+through all eight chains of the final netlists, 41,299 flops, with
+``test_mode`` and ``scan_en`` at 1. Every other input but ``scan_clk`` and
+``scan_in``, 55 ports of 1,119 bits with the resets, ``core_clk`` and the
+AFE clocks among them, took a fresh random value in each phase of every
+shift cycle, and each compared bit came out after exactly its chain's
+length. The partial sign-off timed shift at all three corners, with the
+worst hold at FF (+8.5 ps in the lane, +12.1 ps at the top).
+
+Limitations and open items
+--------------------------
+
+- Release 1.0 (``signoff run --release`` at both levels) is not made yet.
+- Only shift is constrained. No scan capture mode is timed.
+- Flat timing counts the top's port budgets from the top's own registers,
+  as the timing view does. Counted from every register of the block,
+  ``scan_out[4]`` would lack 4.4 ps of output hold at FF (one endpoint), so
+  a chip that counts the scan ports from the lanes' registers must allow
+  for it.
+- The SRAM figures are estimates (see *Estimates*), and its GDS is empty.
+- DRC ran on the windows that sign-off draws. At the lane three draws
+  covered 57 of its 64 windows, all clean; at the top one draw covered 130
+  of its 649.
+- The die is 5.75:1 against about 6:1, because the partitions abut and the
+  channel follows from the top's 52% utilization.
+- In the whole sign-off, 29 of 30 mutants (19 of 20 in control logic) were
+  caught at the lane and 30 of 30 (19 of 20) at the top. The survivors and
+  why they stand are in the record *Third pass sign-off*.
