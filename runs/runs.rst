@@ -285,3 +285,146 @@ views 5 minutes more.
 
 The flow's utilization column counts the core rows beside the partitions;
 by the plan's definition the routed top is at 51.45%.
+
+Lane ``cdr_lane``, third pass (static pins in shift, flow at b8c9881)
+--------------------------------------------------------------------
+
+The functional pins are static in shift mode, so the AFE inputs carry no
+hold buffers, and the outline was derived again from the measured growth
+(73.008 x 73.440 um). The record is *Static functional pins in shift mode*.
+The lane took 3 minutes 21 seconds to GDS on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS (ps)
+     - rx_clk WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - global placement, chain stitched
+     - -38.4
+     - +78.1
+     - -965.4
+     -
+     -
+     -
+     - 2,775.7
+     - 54.1%
+   * - placement
+     - +45.9
+     - +98.6
+     - 0
+     -
+     -
+     -
+     - 2,860.6
+     - 55.8%
+   * - clock tree and repair
+     - +42.9
+     - +20.3
+     - 0
+     - +9.8
+     -
+     -
+     - 2,927.4
+     - 57.1%
+   * - global route
+     - +41.2
+     - +22.0
+     - 0
+     - +10.3
+     - 0
+     -
+     - 2,945.7
+     - 57.5%
+   * - detailed route, ECO and final
+     - +42.1
+     - +34.4
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 2,945.7
+     - 57.5%
+   * - sign-off ``--only slack`` (extracted)
+     - +37.3 (all clocks)
+     -
+     - 0
+     - +8.1
+     -
+     -
+     -
+     -
+
+Top ``kabru_cdr``, third pass (static pins in shift, flow at b8c9881)
+--------------------------------------------------------------------
+
+The die follows the lane (584.064 x 101.520 um, channel 8.37 um). The
+partitions' scan_clk branch keeps the delay cells that align it with their
+core_clk pins and is no longer balanced against AFE shift hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS (ps)
+     - cfg_clk WNS (ps)
+     - rx_clk WNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - global placement
+     - -2.2
+     - +588.6
+     - +202.7
+     -
+     -
+     -
+     - 2,598.2
+     - 51.6%
+   * - placement
+     - +30.5
+     - +570.5
+     - +202.7
+     -
+     -
+     -
+     - 2,628.1
+     - 51.8%
+   * - clock tree and repair
+     - +0.5
+     - +503.1
+     - +42.3
+     - +10.1
+     -
+     -
+     - 2,720.9
+     - 52.4%
+   * - global route
+     - +26.2
+     - +488.2
+     - +42.4
+     - +12.2
+     - 0
+     -
+     - 2,783.1
+     - 52.7%
+   * - detailed route, ECO and final
+     - +37.6
+     - +507.7
+     - +42.9
+     - +9.6
+     - 0
+     - 0
+     - 2,783.1
+     - 52.7%
+
+Global routing of the top was 141 tracks short after its regular
+iterations, 3 after the second extra iteration and none after the third.
