@@ -1,7 +1,7 @@
 Gray buses
 ==========
 
-Written by ``scripts/gray_buses.py`` from the routed databases of commit ``f739752``
+Written by ``scripts/gray_buses.py`` from the routed databases of commit ``39a609a``
 (source tree clean).
 
 Every register of several bits that crosses between clocks through two-flop

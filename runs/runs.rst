@@ -286,7 +286,7 @@ views 5 minutes more.
 The flow's utilization column counts the core rows beside the partitions;
 by the plan's definition the routed top is at 51.45%.
 
-Lane ``cdr_lane``, third pass (static pins in shift, flow at b8c9881)
+Lane ``cdr_lane``, third pass (static pins in shift, flow of ab1899f)
 --------------------------------------------------------------------
 
 The functional pins are static in shift mode, so the AFE inputs carry no
@@ -361,7 +361,7 @@ The lane took 3 minutes 21 seconds to GDS on four threads.
      -
      -
 
-Top ``kabru_cdr``, third pass (static pins in shift, flow at b8c9881)
+Top ``kabru_cdr``, third pass (static pins in shift, flow of ab1899f)
 --------------------------------------------------------------------
 
 The die follows the lane (584.064 x 101.520 um, channel 8.37 um). The
@@ -428,3 +428,12 @@ core_clk pins and is no longer balanced against AFE shift hold.
 
 Global routing of the top was 141 tracks short after its regular
 iterations, 3 after the second extra iteration and none after the third.
+
+Release 1.0 (39a609a)
+---------------------
+
+The release run rebuilt both levels from an empty build folder in 432 s on
+four threads. Every stage of both layouts printed the same figures as the
+third-pass rows above, so they are not repeated, and the routed netlists
+have the same sha256 as in the third-pass workload record. The record of
+the run is *Release 1.0*.

@@ -49,8 +49,10 @@ Fix
 Before and after
 ----------------
 
-Before is the second pass (layouts at c14fa3c). After is the rebuild at
-64e6cd9 and b8c9881 with the new outline. Setup and hold of the AFE inputs
+Before is the second pass (layouts at c14fa3c). After is the rebuild with
+the new outline, from the constraints and layout scripts that landed in
+ab1899f; the release run at 39a609a rebuilt both levels with the same stage
+figures. Setup and hold of the AFE inputs
 are from ``scripts/port_slack.tcl`` on the final database with the routed
 SPEF; hold buffers from ``scripts/hold_buffers.tcl``; area and utilization
 from the final stage's summary.

@@ -1,8 +1,10 @@
 Third pass sign-off
 ===================
 
-``make signoff`` ran as one command on a fresh clone of f739752 into an
-empty build folder, on 21 December 2026 from 07:34. It rebuilt both levels
+``make signoff`` ran as one command on a fresh clone of f739752 (a commit
+that was later rewritten; its design and layout sources landed in 656cabe
+to 39a609a, and *Release 1.0* rebuilt the same routed netlists from them)
+into an empty build folder, on 21 December 2026 from 07:34. It rebuilt both levels
 from the frozen RTL to GDS and views in 1,016 s, then ran the whole sign-off
 of the lane and then of the top, each with ``--record``, beside the own
 checks (1,031 s), the Gray-bus report (107 s), the workload on the final
