@@ -9,16 +9,16 @@ them. These notes give what the chip team needs to place, clock, feed and
 test it. Ports, registers and behaviour are specified in *Kabru-CDR
 interface*, and the budgets are derived in *Kabru-CDR design plan*.
 
-The figures here come from the third-pass layouts (RTL bcb045e, flow at
-b8c9881) and from runs on their final databases, in which every check
-passed:
+The figures here come from the third-pass layouts (RTL bcb045e), which
+release 1.0 (commit 39a609a) rebuilt unchanged, and from runs on their
+final databases, in which every check passed:
 
 - partial sign-off, ``--only`` slack, clocks, electrical, sdc, constrained
-  and exceptions at both levels, and ir at the top
+  and exceptions at both levels, and ir at the top, on the third-pass
+  databases
 - own checks, ``make checks``, the scan shift simulation among them
-- the whole sign-off of both levels in the ``make signoff`` run on a fresh
-  clone of f739752, whose final DEFs equal those of the partial runs (power,
-  IR drop and DRC below are from it)
+- the whole sign-off of both levels with ``--release`` in the release run
+  (*Release 1.0* in ``runs/``), whose hand-off set is described below
 
 Hand-off set
 ------------
@@ -397,7 +397,7 @@ levels, because their drops add:
      - 1.75%
      - 1.14% (7.95 mV, at ``u_lane7``)
      - 1.32% (9.21 mV, at ``u_lane0``)
-     - third pass, whole sign-off
+     - release run, whole sign-off
    * - ``kabru_cdr``, its own cells and SRAMs only
      -
      - 0.62% (4.31 mV)
@@ -407,7 +407,7 @@ levels, because their drops add:
      - 0.75%
      - 0.21%
      - 0.23%
-     - third pass, whole sign-off
+     - release run, whole sign-off
 
 The partial run counted the lanes at no current, so its figure shows the
 top's grid alone. The whole sign-off counts each lane at its own run's
@@ -488,7 +488,6 @@ worst hold at FF (+8.5 ps in the lane, +12.1 ps at the top).
 Limitations and open items
 --------------------------
 
-- Release 1.0 (``signoff run --release`` at both levels) is not made yet.
 - Only shift is constrained. No scan capture mode is timed.
 - Flat timing counts the top's port budgets from the top's own registers,
   as the timing view does. Counted from every register of the block,
@@ -496,11 +495,12 @@ Limitations and open items
   a chip that counts the scan ports from the lanes' registers must allow
   for it.
 - The SRAM figures are estimates (see *Estimates*), and its GDS is empty.
-- DRC ran on the windows that sign-off draws. At the lane three draws
-  covered 57 of its 64 windows, all clean; at the top one draw covered 130
-  of its 649.
+- DRC ran on the windows that sign-off draws. Three draws on the release
+  databases covered 57 of the lane's 64 windows and 222 of the top's 649,
+  all clean.
 - The die is 5.75:1 against about 6:1, because the partitions abut and the
   channel follows from the top's 52% utilization.
-- In the whole sign-off, 29 of 30 mutants (19 of 20 in control logic) were
+- In the release run, 29 of 30 mutants (19 of 20 in control logic) were
   caught at the lane and 30 of 30 (19 of 20) at the top. The survivors and
-  why they stand are in the record *Third pass sign-off*.
+  why they stand are in the record *Release 1.0*. The top's survivor is
+  caught by a bench check added after the release.

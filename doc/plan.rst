@@ -41,9 +41,9 @@ Size
 
 The estimates above, 205,000 cells for the block, were made before the RTL.
 We correct them to the counts of the current databases: synthesis of the
-frozen RTL (bcb045e) and the final databases of the third-pass layouts
-(flow at b8c9881). ``make placed-cells``, run on those databases, prints
-this table from them and the synthesis counts.
+frozen RTL (bcb045e) and the final databases of release 1.0, built at
+39a609a. ``make placed-cells``, run on those databases, prints this table
+from them and the synthesis counts.
 
 .. list-table::
    :header-rows: 1

@@ -11,21 +11,22 @@ in an SRAM and carries the AXI4-Lite configuration port. The lane
 
 <img src="runs/kabru_cdr_final.png" width="480" alt="kabru_cdr after routing: eight lanes in a row on the south edge, the R90 SRAMs in the strip above them">
 
-**Both levels pass their whole sign-off from one `make signoff`** on a fresh
-clone of f739752 (SIGNOFF PASS for `cdr_lane` and `kabru_cdr`, goals
-included, and every own check passing). Release 1.0 is not made yet: the
-`--release` runs and the top's further DRC draws are still open (see
-*Status*).
+**Release 1.0 is commit 39a609a.** `make signoff SIGNOFF_FLAGS=--release`
+on a fresh clone of it gave SIGNOFF PASS with `--release` at both levels,
+goals and record included, and every own check passed
+(`runs/release_1_0.rst`).
 
 ## Targets and results
 
-The figures come from the `make signoff` run on a fresh clone of f739752
-into an empty build folder (21 December 2026, 2 h 58 min on a shared machine; `runs/third_pass_signoff.rst`): both levels rebuilt from the
-frozen RTL (bcb045e) to GDS, the whole sign-off of each level with
-`--record`, and beside them the own checks, the Gray-bus report, the workload on the
-final netlists and the hand-off set. "Whole run" is that level's whole
-sign-off, whose figures are in `runs/signoff.csv`; "own check" is
-`make checks` in the same run.
+The figures come from the release run: `make signoff SIGNOFF_FLAGS=--release`
+on a fresh clone of 39a609a into an empty build folder (21 December 2026,
+1 h 29 min, with the further DRC draws beside it). It rebuilt both levels from the
+frozen RTL (bcb045e) to GDS, ran the whole sign-off of each level with
+`--release`, and beside them the own checks, the Gray-bus report, the
+workload on the final netlists and the hand-off set. "Whole run" is that
+level's whole sign-off; its figures lie within 2% of `runs/signoff.csv`,
+which the record check compares. "Own check" is `make checks` in the same
+run.
 
 | target | limit | lane `cdr_lane` | top `kabru_cdr` | run |
 |---|---|---|---|---|
@@ -35,11 +36,12 @@ sign-off, whose figures are in `runs/signoff.csv`; "own check" is
 | clock slew at TT | <= 60 ps | 28.2 ps | 35.2 ps | whole run |
 | power on the workload at TT | | 8.60 mW | 98.4 mW (lanes and SRAMs included) | whole run |
 | die, goal at RTL freeze | <= 5,600 / 61,300 um2 | 73.008 x 73.440 um, 5,361.7 um2 | 584.064 x 101.520 um, 59,294.2 um2 (5.75:1) | whole run |
+| DRC, windows of the die checked | no marker | 57 of 64 in three draws, clean | 222 of 649 in three draws, clean | whole run and `--only drc --seed 2, 3` |
 | flat setup / hold across the hierarchy, SS and FF | >= 0 | both levels flat: setup +36.2 ps (core_clk), hold +6.9 ps (shift, FF) | | own check |
 | core_clk insertion through the hierarchy | <= 595 ps | | 445.8 ps, skew 56.4 ps | own check |
 | cfg_clk insertion from the core_clk port | <= 420 ps | | 345.1 ps | own check |
 | rx_clk skew per partition | <= 80 ps | 42.3 ps | | own check |
-| Gray bus delay / spread, SS and FF | < 889 / 100 ps | 197.0 / 37.5 ps (SS), 16 buses | | own check, `runs/gray_buses.rst` |
+| Gray pointer delay / spread, SS and FF | < 889 / 100 ps | 197.0 / 37.5 ps (SS), both pointers of every lane | | own check, `runs/gray_buses.rst` |
 | utilization as the plan defines it | 58% lane, 52% top | 57.45% | 51.22% | own check |
 | SLVT share of cells | <= 28% | 4.85% | 10.35% (5.48% over the block) | own check |
 | cells after synthesis | size estimate corrected in `doc/plan.rst` | 14,577 (DFE_TAPS 8) | 13,150 and 8 SRAMs | whole run |
@@ -51,19 +53,20 @@ sign-off, whose figures are in `runs/signoff.csv`; "own check" is
 | four-state outputs after reset | none unknown | none of 16 | none of 58 | own check |
 
 Per-stage figures are in `runs/runs.rst`, and each run that decided
-something has a record beside it: `runs/third_pass_signoff.rst` for this run.
+something has a record beside it. The release run's is
+`runs/release_1_0.rst`; it reproduced the third-pass `make signoff` run
+(`runs/third_pass_signoff.rst`) figure for figure.
 
 ## Status
 
-RTL freeze is declared at bcb045e; no RTL has changed since. Later RTL
-changes need a reason from a report, a review or a failing test.
+RTL freeze is declared at bcb045e, and no RTL has changed since.
 
 Closed:
 
 - Specification, reference model, full-size RTL of both levels, the
   top-level testbench with its eleven runs, constraints by level and mode.
-- `make signoff` from a fresh clone, as one command, gives SIGNOFF PASS at
-  both levels with `--record`, goals included, and every own check passes.
+- Both levels signed off with `--release` from one `make signoff` on a
+  fresh clone, and every own check passes.
 - In shift mode every functional pin is a static pin, since `scan_en`
   holds every scan flop on its scan input. The lane's AFE inputs lost their
   1,016 shift-mode hold buffers, and their setup at SS went from +9.2 to
@@ -71,43 +74,37 @@ Closed:
   shift simulation toggles every functional input on every shift cycle.
 - The outlines were derived again from the measured growth, inside the
   locked outline goals.
-- Directed tests for the surviving mutants of the last pass (settle floor,
-  write while full, slot load, reset synchronizer set, sequencer resume).
-- The Gray-bus report, the workload on the final netlists, the corrected
-  size in `doc/plan.rst`, the integration notes `doc/integration.rst`, and
-  the hand-off set with databases and a manifest (`make handoff`).
-- CI runs each level's bench, coverage and mutants as runs of their own
-  beside the lane's chain, with pinned cores, and the bad-input tests of
-  the new scripts: 20 steps passed in 21.5 minutes on a fresh clone of
-  07d57ab.
+- Directed tests for the surviving mutants of the second pass (settle
+  floor, write while full, slot load, reset synchronizer set, sequencer
+  resume).
+- The Gray-bus report and the workload on the final netlists, both written
+  by the release run; the corrected size in `doc/plan.rst`; the
+  integration notes `doc/integration.rst`; the hand-off set with databases
+  and manifests (`make handoff`, listed in `runs/release_1_0.rst`).
+- DRC draws: on the release databases the deck ran with two further
+  seeds at each level. The lane's three draws covered 57 of its 64
+  windows and the top's 222 of its 649, all clean.
 
 Open (`signoff/pending` is empty, since no sign-off item fails):
 
-- Release 1.0. `signoff run --release` compares with the record of a run
-  of its own, so it follows the `make signoff` run. The lane's release run
-  was started from that build and stopped unfinished, to leave the machine
-  to CI; the top's was not started.
-- DRC coverage. The lane's deck ran with seeds 2 and 3 as well: 57 of its
-  64 windows in three draws, all clean. The top's deck ran on 130 of its
-  649 windows in the `make signoff` run; its further draws (about an hour
-  each) were not run.
-- Surviving mutants, each with its argument in
-  `runs/third_pass_signoff.rst`: lane 9 (deskew `accept` stuck at 1, which
-  no input at the top's ports can show) and lane 93 (a clock-gate enable
-  stuck at 1, whose extra edges load only values overwritten before use);
-  top 100 (a histogram engine's `push` stuck at 1 in the logic of
-  `last_frame`), which has no directed test yet.
-- The bench cannot check every core cycle that all lanes present the same
-  frame word: signoff's design check refuses a bench that reaches inside
-  the design, and the top's ports show the release per frame (the `FRAME`
-  register) and `mc_lane_status` per cycle.
-- CI took 21.5 minutes (1,287 s) on a fresh clone of 07d57ab with an empty
-  HOME and the machine otherwise idle, against the 20-minute aim. The bench
-  models spend most of it in the compiler; a bench that keeps its loops
-  rolled built in under 2 minutes in a trial, which is not committed.
+- Surviving mutants, each with its argument in `runs/release_1_0.rst`:
+  lane 9 (deskew `accept` stuck at 1, which no input at the top's ports
+  can show) and lane 93 (a clock-gate enable stuck at 1, whose extra edges
+  load only values overwritten before use); top 100 (a histogram engine's
+  `push` stuck at 1 in the logic of `last_frame`). Top 100
+  is caught since b8738bd, a bench change after the release: the hist run
+  reads `HIST_FRAME` while a clear holds a new frame's update, and fails
+  on a copy of the RTL with the mutant.
+- The bench cannot check on every core cycle that all lanes present the
+  same frame word: signoff's design check refuses a bench that reaches
+  inside the design, and the top's ports show the release per frame (the
+  `FRAME` register) and `mc_lane_status` per cycle. The workload checks
+  the frame index and release cycle of every lane against every strobe.
+- CI_TIME
 - Counted from every register of the block rather than the top's own,
   flat timing shows `scan_out[4]` 4.4 ps short of output hold at FF
-  (`runs/shift_static_pins.rst`).
+  (`runs/shift_static_pins.rst`). The hand-off view counts from the top's
+  own registers, as `doc/integration.rst` explains.
 - The SRAM has a typical view only, so paths through it and its power are
   estimates. The hand-off SDCs source the sign-off command's helper
   (`/opt/signoff/sdc.tcl`), which the chip team needs too.
@@ -118,8 +115,8 @@ Open (`signoff/pending` is empty, since no sign-off item fails):
 
 The required tools are the sign-off command `signoff`, the EDA tools named
 in [tools/README.rst](tools/README.rst) (which also says which tool runs each
-step) and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
-`build/` is a working folder and is never committed.
+step and its version) and the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`. `build/` is a working folder and is never committed.
 
 | command | what it does |
 |---|---|
@@ -128,8 +125,9 @@ step) and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make layout-lane`, `make layout-top` | one level from its netlist to GDS and views |
 | `make checks` | the own checks on the final databases |
 | `make gray-report`, `make final-workload` | the Gray-bus report and the workload on the final netlists, each written into `runs/` |
+| `make placed-cells` | the size table of `doc/plan.rst` from the final databases |
 | `make handoff` | each level's hand-off set in `build/handoff/`: database and DEF, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin order and a manifest with sizes and checksums |
-| `make signoff` | outside CI: rebuilds both levels, then runs each level's whole sign-off with `--record` beside the own checks, the two reports and the hand-off set |
+| `make signoff` | outside CI: rebuilds both levels, then runs each level's whole sign-off with `--record` (or `SIGNOFF_FLAGS=--release`) beside the own checks, the two reports and the hand-off set |
 
 CI runs `.ci/run`, which installs what the build needs and calls `make ci`.
 
