@@ -1240,6 +1240,62 @@
     end
   end
 
+  // HIST_FRAME WHILE A CLEAR HOLDS A NEW FRAME'S UPDATE
+  // Two periods of 96 words fit in a clear, so the first clear ends with a
+  // closed period waiting and the next one overdue. That one closes a few
+  // cycles after the clear and is accepted, and the following close comes
+  // 96 words later. A strobe and a second clear fall in between, so that
+  // close carries the new frame while hist_ready is low, and HIST_FRAME must
+  // keep the frame of the update accepted before the second clear. A strobe
+  // aimed at the sweeper's offsets near the end of the first clear leaves
+  // that frame unknown, so the round is repeated.
+  // The lane's STATS_CFG is left at stats_cfg.
+  task automatic hist_frame_held(input int lane, input bit [31:0] stats_cfg);
+    bit [31:0] value;
+    bit        held;
+    bit [3:0]  accepted_frame;
+    longint    ended;
+    longint    read_start;
+    longint    last_read;
+    strobe_interval = 0;
+    lane_write(lane, LR_STATS_CFG, 32'h0110_0060);
+    held = 1'b0;
+    for (int round = 0; round < 4 && !held; round++) begin
+      write_word(16'h0000 + TR_HIST_CLEAR, 32'(1) << lane);
+      do top_read(TR_HIST_CLEAR, value); while (value[lane] && errors == 0);
+      ended = core_cycles;
+      if (ended - last_strobe_cycle <= 100) continue;
+      held           = 1'b1;
+      accepted_frame = 4'(strobes - 1);
+      strobe_request = 1'b1;
+      wait_core(20);
+      write_word(16'h0000 + TR_HIST_CLEAR, 32'(1) << lane);
+      lane_write(lane, LR_STATS_CFG, stats_cfg);
+      last_read = 0;
+      forever begin
+        read_start = core_cycles;
+        top_read(TR_HIST_FRAME, value);
+        if (value[4*lane +: 4] !== accepted_frame)
+          fail($sformatf("HIST_FRAME lane %0d is %0d during a clear, %0d cycles after the previous one, but its last accepted update closed in frame %0d",
+                         lane, value[4*lane +: 4], read_start - ended, accepted_frame));
+        top_read(TR_HIST_CLEAR, value);
+        if (!value[lane] || errors != 0) break;
+        last_read = read_start - ended;
+      end
+      $display("HIST_FRAME of lane %0d held frame %0d during a clear, last read %0d cycles after the previous clear",
+               lane, accepted_frame, last_read);
+      if (errors == 0 && last_read < 150)
+        fail($sformatf("last HIST_FRAME read during the clear came %0d cycles after the previous one, before the new frame's period could close",
+                       last_read));
+      wait_core(40);
+      top_read(TR_HIST_FRAME, value);
+      if (value[4*lane +: 4] === accepted_frame)
+        fail($sformatf("HIST_FRAME lane %0d still holds frame %0d after the clear", lane,
+                       accepted_frame));
+    end
+    if (!held) fail("every HIST_FRAME round met a strobe as the first clear ended");
+  endtask
+
   task automatic test_hist();
     int        lane;
     int        sweeper;
@@ -1360,59 +1416,8 @@
     end
 
     // HIST_FRAME WHILE A CLEAR HOLDS A NEW FRAME'S UPDATE
-    // Two periods of 96 words fit in a clear, so the first clear ends with a
-    // closed period waiting and the next one overdue. That one closes a few
-    // cycles after the clear and is accepted, and the following close comes
-    // 96 words later. A strobe and a second clear fall in between, so that
-    // close carries the new frame while hist_ready is low, and HIST_FRAME must
-    // keep the frame of the update accepted before the second clear. A strobe
-    // aimed at the sweeper's offsets near the end of the first clear leaves
-    // that frame unknown, so the round is repeated.
-    begin
-      bit       held;
-      bit [3:0] accepted_frame;
-      longint   ended;
-      longint   read_start;
-      longint   last_read;
-      strobe_interval = 0;
-      lane_write(lane, LR_STATS_CFG, 32'h0110_0060);
-      held = 1'b0;
-      for (int round = 0; round < 4 && !held; round++) begin
-        write_word(16'h0000 + TR_HIST_CLEAR, 32'(1) << lane);
-        do top_read(TR_HIST_CLEAR, value); while (value[lane] && errors == 0);
-        ended = core_cycles;
-        if (ended - last_strobe_cycle <= 100) continue;
-        held           = 1'b1;
-        accepted_frame = 4'(strobes - 1);
-        strobe_request = 1'b1;
-        wait_core(20);
-        write_word(16'h0000 + TR_HIST_CLEAR, 32'(1) << lane);
-        lane_write(lane, LR_STATS_CFG, 32'h0110_0005);
-        last_read = 0;
-        forever begin
-          read_start = core_cycles;
-          top_read(TR_HIST_FRAME, value);
-          if (value[4*lane +: 4] !== accepted_frame)
-            fail($sformatf("HIST_FRAME lane %0d is %0d during a clear, %0d cycles after the previous one, but its last accepted update closed in frame %0d",
-                           lane, value[4*lane +: 4], read_start - ended, accepted_frame));
-          top_read(TR_HIST_CLEAR, value);
-          if (!value[lane] || errors != 0) break;
-          last_read = read_start - ended;
-        end
-        $display("HIST_FRAME of lane %0d held frame %0d during a clear, last read %0d cycles after the previous clear",
-                 lane, accepted_frame, last_read);
-        if (errors == 0 && last_read < 150)
-          fail($sformatf("last HIST_FRAME read during the clear came %0d cycles after the previous one, before the new frame's period could close",
-                         last_read));
-        wait_core(40);
-        top_read(TR_HIST_FRAME, value);
-        if (value[4*lane +: 4] === accepted_frame)
-          fail($sformatf("HIST_FRAME lane %0d still holds frame %0d after the clear", lane,
-                         accepted_frame));
-      end
-      if (!held) fail("every HIST_FRAME round met a strobe as the first clear ended");
-      strobe_interval = 300;
-    end
+    hist_frame_held(lane, 32'h0110_0005);
+    strobe_interval = 300;
 
     // SATURATION FROM A PRESET BIN
     begin
@@ -1496,6 +1501,17 @@
                            level, words, expected));
         end
       end
+    end
+
+    // HIST_FRAME OF EVERY OTHER LANE
+    // Each engine holds its own last frame, so each lane gets the same check,
+    // with its statistics running again at its present offset.
+    for (int i = 0; i < LANES; i++) begin
+      if (i == lane) continue;
+      lane_write(i, LR_CTRL, 32'h1);
+      wait_core(300);
+      hist_frame_held(i, 32'h0110_0005);
+      lane_write(i, LR_CTRL, 32'h0);
     end
     check_errors(8'hFF);
   endtask
