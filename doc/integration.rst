@@ -503,4 +503,4 @@ Limitations and open items
 - In the release run, 29 of 30 mutants (19 of 20 in control logic) were
   caught at the lane and 30 of 30 (19 of 20) at the top. The survivors and
   why they stand are in the record *Release 1.0*. The top's survivor is
-  caught by a bench check added after the release.
+  caught by bench checks added after the release.

@@ -167,13 +167,18 @@ pass, and the design stays as it is.
   value is used only after it was loaded with the gate open, so the extra
   edges load values that are overwritten before use. signoff's proof did not
   settle it.
-- Top 100, ``push`` stuck at 1 in the logic of a histogram engine's
-  ``last_frame``. ``HIST_FRAME`` then shows the frame of an update that the
-  engine has not taken yet. After the release, b8738bd added a directed
+- Top 100, ``push`` stuck at 1 in the logic of ``last_frame`` in lane 3's
+  histogram engine. ``HIST_FRAME`` then shows the frame of an update that
+  the engine has not taken yet. After the release, b8738bd added a directed
   check to the bench's hist run: a clear holds ``hist_ready`` low while the
   lane's next update carries a new frame, and every ``HIST_FRAME`` read
-  during the clear must give the frame of the last accepted update. On a
-  copy of the RTL with this mutant the hist run fails on that check
-  (``HIST_FRAME lane 1 is 5 during a clear, 90 cycles after the previous
-  one, but its last accepted update closed in frame 4``), and the real RTL
-  passes. The bench change touches no RTL, so release 1.0 stands.
+  during the clear must give the frame of the last accepted update. It
+  failed on a copy of the RTL with the mutant in every engine, but it ran
+  on one lane only, and the CI run of b8738bd's successors still showed
+  survivor 100, whose mutant sits in lane 3's engine alone. The next commit
+  runs the check on every lane. Built on sign-off's own mutated model, the
+  hist run then fails with mutant 100 (``HIST_FRAME lane 3 is 2 during a
+  clear, 90 cycles after the previous one, but its last accepted update
+  closed in frame 1``) and passes with no mutant, and the CI run on a fresh
+  clone of 5293b3f caught 30 of 30 and 20 of 20 of the top's mutants. The
+  bench changes touch no RTL, so release 1.0 stands.

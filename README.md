@@ -57,6 +57,23 @@ something has a record beside it. The release run's is
 `runs/release_1_0.rst`; it reproduced the third-pass `make signoff` run
 (`runs/third_pass_signoff.rst`) figure for figure.
 
+## Size
+
+The plan's first estimates, 24,000 cells a lane and 205,000 for the block,
+were made before the RTL. The counts of release 1.0 (`make placed-cells` on
+its final databases, and synthesis at `DFE_TAPS` 8, the largest allowed):
+
+| level | synthesized cells | flops | placed standard cells | with taps, tie cells and fill |
+|---|---|---|---|---|
+| `cdr_lane`, one of 8 | 14,577 | 4,669 | 16,277 | 94,248 |
+| `kabru_cdr`, own cells | 13,150 | 4,161 | 16,861 | 221,366 |
+| block, 8 lanes and the top | 129,766 | 41,513 | 147,077 | 975,350 |
+
+The block synthesizes to 63% of the estimate, all of the difference in the
+lanes. A lane has the flops that the estimate assumed (4,669 against about
+4,500) but about half the combinational cells it left for them. No logic
+was added and no function was cut (`doc/plan.rst`, Size).
+
 ## Status
 
 RTL freeze is declared at bcb045e, and no RTL has changed since.
@@ -91,16 +108,21 @@ Open (`signoff/pending` is empty, since no sign-off item fails):
   lane 9 (deskew `accept` stuck at 1, which no input at the top's ports
   can show) and lane 93 (a clock-gate enable stuck at 1, whose extra edges
   load only values overwritten before use); top 100 (a histogram engine's
-  `push` stuck at 1 in the logic of `last_frame`). Top 100
-  is caught since b8738bd, a bench change after the release: the hist run
-  reads `HIST_FRAME` while a clear holds a new frame's update, and fails
-  on a copy of the RTL with the mutant.
+  `push` stuck at 1 in the logic of `last_frame` in lane 3's engine). Top
+  100 is caught since 5293b3f, bench changes after the release: the hist
+  run reads `HIST_FRAME` of every lane while a clear holds a new frame's
+  update. CI on a fresh clone of 5293b3f caught 30 of 30 and 20 of 20 of
+  the top's mutants.
 - The bench cannot check on every core cycle that all lanes present the
   same frame word: signoff's design check refuses a bench that reaches
   inside the design, and the top's ports show the release per frame (the
   `FRAME` register) and `mc_lane_status` per cycle. The workload checks
   the frame index and release cycle of every lane against every strobe.
-- CI_TIME
+- CI took 19 min 41 s (1,178 s of steps, 20 passed) on a fresh clone of
+  5293b3f with an empty HOME and the machine otherwise idle, against the
+  20-minute aim. The bench models spend most of it in the compiler; a bench
+  that keeps its loops rolled built in under 2 minutes in a trial, which is
+  not committed.
 - Counted from every register of the block rather than the top's own,
   flat timing shows `scan_out[4]` 4.4 ps short of output hold at FF
   (`runs/shift_static_pins.rst`). The hand-off view counts from the top's
