@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported faults they could show. A second pass over the plan
 added cases C1 to C5, and findings of the layout runs after RTL freeze are
-entered as L1 onward. Each row gives the failing case, its severity, the fix
+entered as L1 onward. The clock gates added for release 1.1, whose reason
+is the power check's per-instance table, are entered as P1 onward, each with
+the case it could break. Each row gives the failing case, its severity, the fix
 now in the plan and the interface specification, and the test or run that
 covers it. Bench runs are named by their plusargs.
 
@@ -224,3 +226,66 @@ covers it. Bench runs are named by their plusargs.
      - the scan shift simulation, which toggles every functional input on
        every shift cycle, the shift-mode timing of both levels, and the
        record *Static functional pins in shift mode*
+   * - P1
+     - Lane registers: the request, settings, response and ``FRAME_WORDS``
+       flops move behind clock gates. A settings field that must take its
+       reset value while its gate is shut, a read response that must return
+       to zero in the cycle after the acknowledge, or a ``FRAME_WORDS`` load
+       at a frame start could be blocked.
+     - medium
+     - The settings gate opens on reset and on an accepted write, the
+       response gate on reset, on a request and in the cycle after it
+       (``reg_ack``), and the ``FRAME_WORDS`` gate on reset and on the load
+       condition itself. Every enable is a core_clk signal. The error flags
+       and word counters keep the free-running clock.
+     - runs ``test=regs``, ``test=reset_core``, ``test=lane_access`` and
+       ``test=workload`` (register reads after reset and in traffic), the
+       four-state check after reset, equivalence of the netlist with the RTL
+   * - P2
+     - Configuration handshake: the held bundle moves behind a gate. A send
+       or the load at core reset could be missed, and the rx side would load
+       a stale bundle.
+     - medium
+     - The gate opens on core reset and on ``send``, the only two cases in
+       which the bundle was loaded before. ``send`` is built in core_clk from
+       the synchronized acknowledge, so no rx_clk signal reaches the enable.
+     - runs ``test=lms`` and ``test=reset_rx`` (weights at the AFE pins after
+       each send and after an rx reset), the crossings check
+   * - P3
+     - Level statistics: the level slots and the port registers
+       (``hist_samples``, ``hist_hits``, ``hist_frame``, the bin offset) move
+       behind their own gates on core_clk. A slot load at the period's close
+       or a port load at ``hist_ready`` could be blocked, or a port register
+       miss its reset.
+     - medium
+     - The slot gate opens on the slot load, the port gate on reset, the slot
+       load and an accepted update. Each enable implies the block's own gate
+       enable, so both hang from core_clk directly.
+     - runs ``test=hist`` and ``test=workload`` (every bin update checked
+       against the model), the four-state check after reset
+   * - P4
+     - LMS integrators: each weight group's integrators move behind a gate.
+       A correlation delta could be added twice, not at all, or lose to a
+       register write, which must win.
+     - medium
+     - A delta is nonzero only in the cycle after its group takes a word,
+       which ``take_last`` marks, so each gate opens for that cycle, for a
+       weight write of its group and during reset.
+     - runs ``test=lms`` (adaptation from an error level 30% low, weights
+       checked against the model) and ``test=regs`` (weight writes)
+   * - P5
+     - Level statistics skip blanked words: the statistics copy in the LMS
+       bank, the group counts and the word totals load only words that are
+       counted, and the period sums stay shut through a run of blanked words
+       once they are zero. A counted word could meet counts of an earlier
+       word, or the sums could keep a stale value after a blank.
+     - medium
+     - The copy, count and total gates open for a valid word that is not
+       blanked, at the stage that word has reached. ``sums_zero`` marks sums
+       cleared by a blank or a close, and only then does a blanked word leave
+       them shut. While ``hist_valid`` is low, the port values after a
+       blanked word may differ from release 1.0, since only the qualified
+       values are specified.
+     - runs ``test=hist`` (sweeps with settle blanking at every offset
+       change) and ``test=reset_rx`` (blanking until lock), and
+       ``test=workload``

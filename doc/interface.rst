@@ -361,6 +361,8 @@ core-side ports, on the north edge, are all core_clk:
 
 A lane takes at most one register request at a time. The top's fabric issues
 the next request to a lane only after the acknowledge of the previous one.
+``hist_bin``, ``hist_hits``, ``hist_samples`` and ``hist_frame`` are defined
+only while ``hist_valid`` is high.
 
 Lane behaviour
 --------------

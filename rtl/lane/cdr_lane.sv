@@ -131,6 +131,7 @@ module cdr_lane #(
   ) u_cfg_handshake (
     .core_clk      (core_clock),
     .core_rst_n    (core_reset_n),
+    .scan_en       (scan_en),
     .bundle        (bundle),
     .held          (held),
     .busy          (handshake_busy),
@@ -294,6 +295,7 @@ module cdr_lane #(
   ) u_regs (
     .clk              (core_clock),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .reg_req          (reg_req),
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),
@@ -384,6 +386,7 @@ module cdr_lane #(
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .word_valid    (word_valid),
+    .stats_blank   (stats_blank),
     .word_data     (word_data),
     .word_index    (word_index),
     .freeze        (freeze),

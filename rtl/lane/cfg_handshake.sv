@@ -5,6 +5,7 @@ module cfg_handshake #(
   // core side
   input  logic            core_clk,
   input  logic            core_rst_n,
+  input  logic            scan_en,
   input  logic [BITS-1:0] bundle,
   output logic [BITS-1:0] held,
   output logic            busy,
@@ -72,9 +73,17 @@ module cfg_handshake #(
 
   // The held bundle only changes together with the request toggle, so the rx side always
   // loads it after it has settled.
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n || send)
-      held <= bundle;
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (core_clk),
+    .enable      (!core_rst_n | send),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= bundle;
   end
 
   // The event is not registered because the next send may replace the held bundle at the

@@ -4,6 +4,7 @@ module lane_regs #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // register bus
   input  logic                  reg_req,
@@ -83,6 +84,7 @@ module lane_regs #(
   logic        write;
   logic [5:0]  address;
   logic [27:0] wdata;                 // no register field lies above bit 27
+  logic        request_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -91,12 +93,17 @@ module lane_regs #(
       request <= reg_req;
   end
 
-  always_ff @(posedge clk) begin
-    if (reg_req) begin
-      write <= reg_we;
-      address <= reg_addr;
-      wdata <= reg_wdata[27:0];
-    end
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (reg_req),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    write <= reg_we;
+    address <= reg_addr;
+    wdata <= reg_wdata[27:0];
   end
 
   // DECODE
@@ -142,8 +149,16 @@ module lane_regs #(
   logic [9:0]  period_field;
   logic [7:0]  settle_field;
   logic [3:0]  dwell_field;
+  logic        settings_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (!rst_n | write_accepted),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (!rst_n) begin
       ctrl <= '0;
       kp_field <= 5'd12;
@@ -237,6 +252,8 @@ module lane_regs #(
   logic [31:0] frame_count;
   logic [31:0] frame_words;
   logic        frame_counting;
+  logic        frame_done;
+  logic        frame_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -262,17 +279,30 @@ module lane_regs #(
     if (!rst_n) begin
       frame_counting <= 1'b0;
       frame_count <= '0;
-      frame_words <= '0;
     end else if (!aligned_seen) begin
       frame_counting <= 1'b0;
     end else if (frame_start_seen) begin
       frame_counting <= 1'b1;
       frame_count <= 32'd1;
-      if (frame_counting)
-        frame_words <= frame_count;
     end else if (word_seen) begin
       frame_count <= frame_count + 32'd1;
     end
+  end
+
+  assign frame_done = aligned_seen & frame_start_seen & frame_counting;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (!rst_n | frame_done),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    if (!rst_n)
+      frame_words <= '0;
+    else if (frame_done)
+      frame_words <= frame_count;
   end
 
   // READ DATA
@@ -307,7 +337,18 @@ module lane_regs #(
   end
 
   // RESPONSE
-  always_ff @(posedge clk) begin
+  // The response flops change only in the cycle of a request and the cycle after it,
+  // when they return to zero, so their gate is open for those two cycles alone.
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (!rst_n | request | reg_ack),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
       reg_err <= 1'b0;

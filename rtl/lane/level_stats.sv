@@ -67,7 +67,26 @@ module level_stats (
   logic [5:0] group_offset;
   logic [3:0] group_index;
 
-  always_ff @(posedge gated_clk) begin
+  // Counts of blanked words are never summed, so the count registers skip them and
+  // only the word tags move on.
+  logic group_clk;
+  logic total_clk;
+
+  clock_gate u_group_gate (
+    .clk         (core_clk),
+    .enable      (copy_valid & !copy_blank),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  clock_gate u_total_gate (
+    .clk         (core_clk),
+    .enable      (group_valid & !group_blank),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
     for (int level = 0; level < 4; level++) begin
       for (int g = 0; g < 4; g++) begin
         logic [7:0] match;
@@ -77,6 +96,9 @@ module level_stats (
         hit_group[level][g] <= count_eight(match & copy_mon[8*g +: 8]);
       end
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
     group_blank <= copy_blank;
     group_offset <= copy_offset;
     group_index <= copy_index;
@@ -89,13 +111,16 @@ module level_stats (
   logic [5:0] total_offset;
   logic [3:0] total_index;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge total_clk) begin
     for (int level = 0; level < 4; level++) begin
       sample_total[level] <= 6'(sample_group[level][0]) + 6'(sample_group[level][1])
                            + 6'(sample_group[level][2]) + 6'(sample_group[level][3]);
       hit_total[level] <= 6'(hit_group[level][0]) + 6'(hit_group[level][1])
                         + 6'(hit_group[level][2]) + 6'(hit_group[level][3]);
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
     total_blank <= group_blank;
     total_offset <= group_offset;
     total_index <= group_index;
@@ -151,7 +176,25 @@ module level_stats (
     end
   end
 
+  // Once cleared, the sums stay at zero through a run of blanked words, with their gate shut.
+  logic sums_zero;
+  logic sum_clk;
+
   always_ff @(posedge gated_clk) begin
+    if (!rst_n)
+      sums_zero <= 1'b1;
+    else if (total_valid)
+      sums_zero <= total_blank | close;
+  end
+
+  clock_gate u_sum_gate (
+    .clk         (core_clk),
+    .enable      (!rst_n | (total_valid & !(total_blank & sums_zero))),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (!rst_n) begin
       for (int level = 0; level < 4; level++) begin
         sample_sum[level] <= '0;
@@ -185,6 +228,25 @@ module level_stats (
   assign slot_load = total_valid & period_full & !hist_valid;
   assign accept = hist_valid & hist_ready;
 
+  // Slots and port registers load once a period, so they have gates of their own on core_clk.
+  // Each enable implies the block's own gate enable.
+  logic slot_clk;
+  logic port_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (core_clk),
+    .enable      (slot_load),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  clock_gate u_port_gate (
+    .clk         (core_clk),
+    .enable      (!rst_n | slot_load | accept),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       hist_valid <= 1'b0;
@@ -198,17 +260,15 @@ module level_stats (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (slot_load) begin
-      for (int slot = 1; slot < 4; slot++) begin
-        sample_slot[slot] <= sample_next[slot];
-        hit_slot[slot] <= hit_next[slot];
-      end
+  always_ff @(posedge slot_clk) begin
+    for (int slot = 1; slot < 4; slot++) begin
+      sample_slot[slot] <= sample_next[slot];
+      hit_slot[slot] <= hit_next[slot];
     end
   end
 
   // Port registers are reset so that no lane output is unknown after reset.
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       update_offset <= '0;
       hist_frame <= '0;
@@ -241,7 +301,7 @@ module level_stats (
 
   assign port_load = slot_load | accept;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       hist_samples <= '0;
       hist_hits <= '0;

@@ -10,6 +10,7 @@ module lms_bank #(
   input  logic                  word_valid,
   input  logic [127:0]          word_data,        // {mon, err, data}
   input  logic [3:0]            word_index,
+  input  logic                  stats_blank,      // level statistics skip this word
 
   // adaptation control, taken with each presented word
   input  logic                  freeze,
@@ -78,9 +79,22 @@ module lms_bank #(
   always_ff @(posedge gated_clk) begin
     data <= word_data[63:0];
     err <= word_data[95:64];
+    stats_index <= word_index;
+  end
+
+  // The statistics copy loads only the words that level statistics count.
+  logic stats_clk;
+
+  clock_gate u_stats_gate (
+    .clk         (core_clk),
+    .enable      (word_valid & !stats_blank),
+    .test_enable (scan_en),
+    .gated_clk   (stats_clk)
+  );
+
+  always_ff @(posedge stats_clk) begin
     stats_data <= word_data[63:0];
     stats_mon <= word_data[127:96];
-    stats_index <= word_index;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -180,6 +194,34 @@ module lms_bank #(
       valid_stage[3:1] <= valid_stage[2:0];
   end
 
+  // INTEGRATOR GATES
+  // A correlator's delta is nonzero only in the cycle after its group takes a word, so an
+  // integrator's gate opens for that cycle, for a weight write and during reset.
+  logic [3:0] take_last;
+  logic [3:0] group_write;
+  logic [3:0] integrator_clk;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n)
+      take_last <= '0;
+    else
+      take_last <= group_take;
+  end
+
+  assign group_write[0] = |dfe_write;
+  assign group_write[1] = ctle_write;
+  assign group_write[2] = |thresh_write;
+  assign group_write[3] = elevel_write;
+
+  for (genvar g = 0; g < 4; g++) begin : g_integrator_gate
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (!rst_n | group_write[g] | take_last[g]),
+      .test_enable (scan_en),
+      .gated_clk   (integrator_clk[g])
+    );
+  end
+
   // INTEGRATORS
   for (genvar j = 0; j < DFE_TAPS; j++) begin : g_dfe
     lms_integrator #(
@@ -187,7 +229,7 @@ module lms_bank #(
       .SIGNED_WEIGHT (1'b1),
       .RESET_WEIGHT  (0)
     ) u_integrator (
-      .clk         (gated_clk),
+      .clk         (integrator_clk[0]),
       .rst_n       (rst_n),
       .delta       (delta[j]),
       .write       (dfe_write[j]),
@@ -201,7 +243,7 @@ module lms_bank #(
     .SIGNED_WEIGHT (1'b0),
     .RESET_WEIGHT  (0)
   ) u_ctle (
-    .clk         (gated_clk),
+    .clk         (integrator_clk[1]),
     .rst_n       (rst_n),
     .delta       (delta[DFE_TAPS]),
     .write       (ctle_write),
@@ -215,7 +257,7 @@ module lms_bank #(
       .SIGNED_WEIGHT (1'b1),
       .RESET_WEIGHT  (27 * (m - 1))
     ) u_integrator (
-      .clk         (gated_clk),
+      .clk         (integrator_clk[2]),
       .rst_n       (rst_n),
       .delta       (delta[DFE_TAPS+1+m]),
       .write       (thresh_write[m]),
@@ -229,7 +271,7 @@ module lms_bank #(
     .SIGNED_WEIGHT (1'b0),
     .RESET_WEIGHT  (40)
   ) u_elevel (
-    .clk         (gated_clk),
+    .clk         (integrator_clk[3]),
     .rst_n       (rst_n),
     .delta       (delta[DFE_TAPS+4]),
     .write       (elevel_write),
