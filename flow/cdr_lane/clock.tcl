@@ -35,8 +35,18 @@ foreach name $afe_ports {
     }
   }
 }
-set pin_registers [port_registers $afe_inputs $afe_outputs]
-puts "AFE pin registers: [llength $pin_registers] for [llength $afe_inputs] inputs and [llength $afe_outputs] outputs"
+# Weight registers behind their clock gate stay on it and go to the tree builder.
+set rx_root [clock_root_net $rx_clock]
+set pin_registers {}
+set gated_pin_registers 0
+foreach inst [port_registers $afe_inputs $afe_outputs] {
+  if {[[$inst findITerm CLK] getNet] eq $rx_root} {
+    lappend pin_registers $inst
+  } else {
+    incr gated_pin_registers
+  }
+}
+puts "AFE pin registers: [llength $pin_registers] for [llength $afe_inputs] inputs and [llength $afe_outputs] outputs, $gated_pin_registers behind a clock gate"
 detach_clock_pins $pin_registers
 
 # TREES
@@ -45,7 +55,6 @@ detach_clock_pins $pin_registers
 remove_regions
 # The pin registers' branch hangs from the rx_clk mux's own output, taken
 # before the tree builder adds copies of the mux beside it.
-set rx_root [clock_root_net $rx_clock]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
 # The tree builder sizes the mux for the one buffer it leaves there, so it is
