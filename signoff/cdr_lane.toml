@@ -117,3 +117,10 @@ reason = "scan flops and chains are added after synthesis; the RTL ties scan_out
 what = "latch"
 names = ["scan_lockup_1"]
 reason = "lockup latch between the rx_clk and core_clk segments of the scan chain, transparent while rx_clk is low"
+
+# GOALS
+# Release 1.1 cuts the lane's power on the workload, which the chip counts 32
+# times; release 1.0 measured 8.5955 mW.
+[[goal]]
+figure = "power_mw"
+max = 7.75

@@ -141,3 +141,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are added after synthesis and joined to the lanes' chains"
+
+# GOALS
+# Release 1.0 measured 98.406 mW, with each lane at its own run's power.
+[[goal]]
+figure = "power_mw"
+max = 92.0
