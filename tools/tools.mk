@@ -3,7 +3,12 @@ SYNTH   ?= gatesyn
 PNR     ?= laypnr
 SIM     ?= poppy
 EQUIV   ?= eqcheck
+
 SIGNOFF ?= signoff
+
+# The layout tool notes the origin of each file it reads. The hand-off SDC
+# test takes that line for what it is, not for a message about the SDC.
+PNR_READ_NOTE = ^read \S+ generated-by: 
 
 # Harness runs of the own checks: four states, no cell delays.
 SIM_HARNESS = $(SIM) sim -nospecify -f {files} --top {top}
