@@ -48,7 +48,8 @@ lane's set too.
    * - ``.v``, ``.spef``
      - writing the netlist and the parasitics
    * - ``.func.sdc``, ``.shift.sdc``
-     - copying the constraints that sign-off used in each mode
+     - writing the constraints of each mode as the flow's final timing
+       session holds them, every port budget resolved (below)
    * - ``.pins.txt``
      - listing the signal pins by edge, in order along it
    * - ``manifest.txt``
@@ -67,6 +68,40 @@ the scan_clk pin.
 
 The abstract of ``kabru_cdr`` obstructs M1 to M9 over the whole die, so
 nothing of the chip is routed across the block.
+
+The hand-off SDCs stand alone. They source no file and call no helper, and
+one file of each mode serves all three corners. The sign-off constraints in
+``constraints/`` count the AXI, ``cfg_phase``, ``mc_*``, lane core-side and
+scan port budgets from the mean clock arrival at the registers, through the
+sign-off tool's helper. ``scripts/handoff_sdc.tcl`` reads them on the final
+database in the flow's own timing session and writes what the timer then
+holds. Every object list is expanded, each such budget carries
+``-reference_pin`` on the register clock pin that the helper picked, and the
+driving cells name no library. The pins are listed in
+``build/handoff-sdc/LEVEL.write.log``. Sign-off picks its pin afresh at each
+corner with the parasitics read, so its port slacks can differ from the
+hand-off SDC's by a few ps (the lane's core-side pin lies 1.6 ps from the
+mean at SS).
+
+``make handoff`` tests the hand-off SDCs before it writes a level's
+manifest. A clean session of the flow's own timer reads each one with only
+the hand-off netlist, SPEF and the kit's Liberty of a corner (at the top,
+the SRAM's Liberty and the lane's view of that corner too), and must print
+nothing while it does. In each mode at SS, TT and FF its worst setup and
+hold slack must lie within 0.5 ps of the flow's session on the sign-off
+constraints, and in that session's timer every endpoint and every input must
+time as with the sign-off constraints. OpenSTA must read every file without
+a message too, and its worst slacks are listed beside the others. They
+differ in two ways, which a chip team timing in OpenSTA will see. OpenSTA
+credits clock reconvergence pessimism between a ``-reference_pin`` and the
+capturing register (27 ps on the top's ``s_axi_wdata`` hold paths). It also
+takes the kit's clock gates, held open by ``scan_en`` in shift mode, through
+their conditional falling arc alone and leaves the registers behind them
+untimed. On the release 1.1 databases its worst hold slacks at the top lie
+up to 7.4 ps above the flow's (shift mode, SS), and its other worst slacks
+within 1.3 ps.
+``make test-handoff-sdc`` shows the test failing on a core-side budget 1 ps
+off and on a helper sourced again.
 
 Corners
 ~~~~~~~

@@ -289,6 +289,7 @@ test-pin-order:
 HANDOFF      = $(BUILD)/handoff
 LANE_HANDOFF = $(HANDOFF)/$(LANE)
 TOP_HANDOFF  = $(HANDOFF)/$(TOP)
+HANDOFF_SDC_DIR = $(BUILD)/handoff-sdc
 handoff_views = lef $(addsuffix .lib,$(VIEW_CORNERS))
 handoff_set   = $(addprefix $(1)/$(2).,odb def gds v spef $(handoff_views) func.sdc shift.sdc pins.txt)
 
@@ -302,9 +303,10 @@ define handoff_copy
 endef
 
 # The manifest fails on a missing or empty file of the set, and on any other
-# file left in the folder by an earlier set.
+# file left in the folder by an earlier set. It is written only once the
+# set's SDCs have passed their test, whose report lies outside the folder.
 define handoff_manifest
-	$(PYTHON) scripts/handoff_manifest.py --folder $(@D) --out $@ $(filter-out scripts/%,$^)
+	$(PYTHON) scripts/handoff_manifest.py --folder $(@D) --out $@ $(filter $(@D)/%,$^)
 endef
 
 # The case folder holds an empty DEF and a stray file, and lacks its GDS.
@@ -318,22 +320,18 @@ test-handoff-manifest:
 	grep -q 'handoff_bad.lef.old is not part of the set' $(BUILD)/tests/handoff_bad.txt
 	test ! -e $(BUILD)/tests/handoff_bad.manifest.txt
 
-$(LANE_HANDOFF)/manifest.txt: $(call handoff_set,$(LANE_HANDOFF),$(LANE)) scripts/handoff_manifest.py
+$(LANE_HANDOFF)/manifest.txt: $(call handoff_set,$(LANE_HANDOFF),$(LANE)) $(HANDOFF_SDC_DIR)/$(LANE).txt \
+    scripts/handoff_manifest.py
 	$(handoff_manifest)
 
-$(TOP_HANDOFF)/manifest.txt: $(call handoff_set,$(TOP_HANDOFF),$(TOP)) scripts/handoff_manifest.py
+$(TOP_HANDOFF)/manifest.txt: $(call handoff_set,$(TOP_HANDOFF),$(TOP)) $(HANDOFF_SDC_DIR)/$(TOP).txt \
+    scripts/handoff_manifest.py
 	$(handoff_manifest)
 
 $(addprefix $(LANE_HANDOFF)/$(LANE).,odb def gds v spef): $(LANE_HANDOFF)/%: $(LANE_FINAL)/%
 	$(handoff_copy)
 
 $(addprefix $(LANE_HANDOFF)/$(LANE).,$(handoff_views)): $(LANE_HANDOFF)/%: $(LANE_VIEWS)/%
-	$(handoff_copy)
-
-$(LANE_HANDOFF)/$(LANE).func.sdc: $(LANE_FLOW_SDC)
-	$(handoff_copy)
-
-$(LANE_HANDOFF)/$(LANE).shift.sdc: $(LANE_SHIFT_SDC)
 	$(handoff_copy)
 
 $(LANE_HANDOFF)/$(LANE).pins.txt: $(LANE_PINS)
@@ -345,13 +343,99 @@ $(addprefix $(TOP_HANDOFF)/$(TOP).,odb def gds v spef): $(TOP_HANDOFF)/%: $(TOP_
 $(addprefix $(TOP_HANDOFF)/$(TOP).,$(handoff_views)): $(TOP_HANDOFF)/%: $(TOP_VIEWS_DIR)/%
 	$(handoff_copy)
 
-$(TOP_HANDOFF)/$(TOP).func.sdc: $(TOP_FLOW_SDC)
-	$(handoff_copy)
-
-$(TOP_HANDOFF)/$(TOP).shift.sdc: $(TOP_SHIFT_SDC)
-	$(handoff_copy)
-
 $(TOP_HANDOFF)/$(TOP).pins.txt: $(TOP_PINS)
 	$(handoff_copy)
+
+# HAND-OFF SDC
+# The sign-off constraints keep the helper that counts port budgets from the
+# layout's mean clock arrival. The hand-off SDCs are written from the final
+# database in the flow's own session, as the timer holds the constraints
+# there: names expanded, and each such budget against the register clock pin
+# that the helper picked. Their test reads each one alone with the hand-off
+# netlist, SPEF and the kit's Liberty at every corner of the views, and holds
+# its slacks to those of the flow's session on the sign-off constraints. The
+# clean session runs in the flow's own timer, so that the SDC is the only
+# difference; OpenSTA must also read each file without a message, and its
+# slacks are shown beside them.
+STA ?= sta
+HANDOFF_SDC_TOLERANCE = 0.5
+HANDOFF_SDC_SCRIPTS = scripts/handoff_sdc.tcl scripts/handoff_sdc_session.tcl scripts/handoff_sdc_flow.tcl \
+  scripts/handoff_sdc_timing.tcl scripts/handoff_sdc.py flow/common/platform.tcl flow/common/checks.tcl \
+  flow/common/scenes.tcl flow/kabru_cdr/common.tcl
+LANE_VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/$(LANE).$(corner).lib)
+
+# Hand-off SDCs of one level: $(1) level, $(2) final folder, $(3) func SDC,
+# $(4) shift SDC, $(5) hand-off folder
+define write_handoff_sdc
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	@echo "hand-off SDCs of $(1): scripts/handoff_sdc.tcl"
+	@FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(TOOL_THREADS) HANDOFF_LEVEL=$(1) HANDOFF_DATABASE=$(2)/$(1).odb \
+	  HANDOFF_SPEF=$(2)/$(1).spef HANDOFF_FUNC_SDC=$(3) HANDOFF_SHIFT_SDC=$(4) HANDOFF_OUT=$(5) \
+	  HANDOFF_WORK=$(HANDOFF_SDC_DIR)/$(1) HANDOFF_LANE_VIEWS=$(LANE_VIEWS) \
+	  $(PNR) -exit scripts/handoff_sdc.tcl > $(HANDOFF_SDC_DIR)/$(1).write.log 2>&1 \
+	  || { grep -E '^ERROR|FLOW PROBLEM|Error' $(HANDOFF_SDC_DIR)/$(1).write.log | head -n 20; \
+	       tail -n 5 $(HANDOFF_SDC_DIR)/$(1).write.log; exit 1; }
+	@grep '^HANDOFF_REFERENCE' $(HANDOFF_SDC_DIR)/$(1).write.log
+endef
+
+# Test of hand-off SDCs: $(1) level, $(2) the SDCs as MODE=FILE, $(3)
+# corners, $(4) log folder. The level's variables below give the rest.
+handoff_sdc_test = $(PYTHON) scripts/handoff_sdc.py --level $(1) --pnr '$(PNR)' --timer '$(PNR)' --timer-note '$(PNR_READ_NOTE)' --reader '$(STA)' \
+  --threads $(TOOL_THREADS) --database $($(1)_final)/$(1).odb --spef $($(1)_final)/$(1).spef \
+  --constraints func=$($(1)_func) --constraints shift=$($(1)_shift) --lane-views $(LANE_VIEWS) \
+  $(addprefix --handoff ,$(2)) --netlist $($(1)_handoff)/$(1).v --handoff-spef $($(1)_handoff)/$(1).spef \
+  --lib-dir $(ASAP7_LIB_DIR) $(foreach lib,$($(1)_macros),--macro-lib '$(lib)') --corners $(3) \
+  --tolerance $(HANDOFF_SDC_TOLERANCE) --log-dir $(4)
+
+$(LANE)_final   = $(LANE_FINAL)
+$(LANE)_func    = $(LANE_FLOW_SDC)
+$(LANE)_shift   = $(LANE_SHIFT_SDC)
+$(LANE)_handoff = $(LANE_HANDOFF)
+$(LANE)_macros  =
+$(TOP)_final    = $(TOP_FINAL)
+$(TOP)_func     = $(TOP_FLOW_SDC)
+$(TOP)_shift    = $(TOP_SHIFT_SDC)
+$(TOP)_handoff  = $(TOP_HANDOFF)
+# The top's netlist holds the lanes as instances of cdr_lane, so its clean
+# session reads the lane's hand-off view of each corner.
+$(TOP)_macros   = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(LANE_HANDOFF)/$(LANE).{corner}.lib
+
+LANE_HANDOFF_SDCS = $(addprefix $(LANE_HANDOFF)/$(LANE).,func.sdc shift.sdc)
+TOP_HANDOFF_SDCS  = $(addprefix $(TOP_HANDOFF)/$(TOP).,func.sdc shift.sdc)
+
+$(LANE_HANDOFF_SDCS) &: $(LANE_FINAL)/$(LANE).odb $(LANE_FINAL)/$(LANE).spef $(LANE_MODES) $(HANDOFF_SDC_SCRIPTS)
+	$(call write_handoff_sdc,$(LANE),$(LANE_FINAL),$(LANE_FLOW_SDC),$(LANE_SHIFT_SDC),$(LANE_HANDOFF))
+
+$(TOP_HANDOFF_SDCS) &: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).spef $(TOP_MODES) $(LANE_VIEW_LIBS) \
+    $(HANDOFF_SDC_SCRIPTS)
+	$(call write_handoff_sdc,$(TOP),$(TOP_FINAL),$(TOP_FLOW_SDC),$(TOP_SHIFT_SDC),$(TOP_HANDOFF))
+
+$(HANDOFF_SDC_DIR)/$(LANE).txt: $(LANE_HANDOFF_SDCS) $(addprefix $(LANE_HANDOFF)/$(LANE).,v spef) \
+    $(LANE_FINAL)/$(LANE).odb $(LANE_FINAL)/$(LANE).spef $(LANE_MODES) $(HANDOFF_SDC_SCRIPTS)
+	$(call handoff_sdc_test,$(LANE),$(join func= shift=,$(LANE_HANDOFF_SDCS)),$(VIEW_CORNERS),$(@D)/$(LANE)) | tee $@
+
+$(HANDOFF_SDC_DIR)/$(TOP).txt: $(TOP_HANDOFF_SDCS) $(addprefix $(TOP_HANDOFF)/$(TOP).,v spef) \
+    $(addprefix $(LANE_HANDOFF)/$(LANE).,$(addsuffix .lib,$(VIEW_CORNERS))) \
+    $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).spef $(TOP_MODES) $(LANE_VIEW_LIBS) $(HANDOFF_SDC_SCRIPTS)
+	$(call handoff_sdc_test,$(TOP),$(join func= shift=,$(TOP_HANDOFF_SDCS)),$(VIEW_CORNERS),$(@D)/$(TOP)) | tee $@
+
+# Outside CI, since it needs the routed lane: the test must fail on each bad
+# case, made from the lane's own hand-off SDC of the functional mode. One
+# puts a core-side input budget 1 ps off, the other sources the helper again.
+HANDOFF_SDC_CASES = $(BUILD)/tests/handoff_sdc
+
+.PHONY: test-handoff-sdc
+test-handoff-sdc: $(LANE_HANDOFF)/$(LANE).func.sdc $(addprefix $(LANE_HANDOFF)/$(LANE).,v spef) \
+    $(LANE_FINAL)/$(LANE).odb $(LANE_FINAL)/$(LANE).spef
+	@mkdir -p $(HANDOFF_SDC_CASES)
+	sed -f tests/cases/handoff_sdc_budget_off.sed $< > $(HANDOFF_SDC_CASES)/budget_off.sdc
+	grep -q '^set_input_delay 451.0000 ' $(HANDOFF_SDC_CASES)/budget_off.sdc
+	! $(call handoff_sdc_test,$(LANE),func=$(HANDOFF_SDC_CASES)/budget_off.sdc,ss,$(HANDOFF_SDC_CASES)/budget_off) \
+	  > $(HANDOFF_SDC_CASES)/budget_off.txt
+	grep -q '^FAIL func ss setup: input slack differs by 1.000 ps' $(HANDOFF_SDC_CASES)/budget_off.txt
+	sed -f tests/cases/handoff_sdc_sourced.sed $< > $(HANDOFF_SDC_CASES)/sourced.sdc
+	! $(call handoff_sdc_test,$(LANE),func=$(HANDOFF_SDC_CASES)/sourced.sdc,ss,$(HANDOFF_SDC_CASES)/sourced) \
+	  > $(HANDOFF_SDC_CASES)/sourced.txt
+	grep -q '^FAIL func: .* reads a file or calls the sign-off helper, line 3: source ' $(HANDOFF_SDC_CASES)/sourced.txt
 
 FLOW_RESULTS += handoff

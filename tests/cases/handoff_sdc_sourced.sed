@@ -1,0 +1,2 @@
+/^current_design /i\
+source /opt/signoff/sdc.tcl
