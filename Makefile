@@ -135,6 +135,10 @@ test-scripts:
 	! $(PYTHON) scripts/cell_counts.py --top counts_top --netlist tests/cases/cell_counts_units.v \
 	  --flat tests/cases/cell_counts_flat_stray.v --liberty $(CELL_LIBS) > $(BUILD)/tests/cell_counts_flat_stray.txt
 	grep -q 'FAIL .* holds 2 cells DFFASRHQN' $(BUILD)/tests/cell_counts_flat_stray.txt
+	! $(PYTHON) scripts/drc_windows.py tests/cases/drc_draw_no_check tests/cases/drc_draw_no_windows \
+	  > $(BUILD)/tests/drc_windows.txt
+	grep -q 'FAIL tests/cases/drc_draw_no_check: the report has no drc check' $(BUILD)/tests/drc_windows.txt
+	grep -q 'FAIL tests/cases/drc_draw_no_windows: 0 window files, but the check ran on 2' $(BUILD)/tests/drc_windows.txt
 
 # EVERYTHING
 .PHONY: all
@@ -182,6 +186,18 @@ so-final-workload:
 
 so-handoff:
 	$(MAKE) --no-print-directory handoff
+
+# DRC COVERAGE
+# Sign-off's deck checks a draw of the die's windows in each run. The whole
+# run's draw and those of further seeds (signoff run ... --only drc --seed N
+# --out build/signoff/drc-LEVEL-seedN) add up to the windows covered.
+DRC_DRAWS_LANE ?= $(BUILD)/signoff/$(LANE) $(sort $(wildcard $(BUILD)/signoff/drc-$(LANE)-seed*))
+DRC_DRAWS_TOP  ?= $(BUILD)/signoff/$(TOP) $(sort $(wildcard $(BUILD)/signoff/drc-$(TOP)-seed*))
+
+.PHONY: drc-coverage
+drc-coverage:
+	$(PYTHON) scripts/drc_windows.py $(DRC_DRAWS_LANE) | tee $(BUILD)/drc_coverage_$(LANE).txt
+	$(PYTHON) scripts/drc_windows.py $(DRC_DRAWS_TOP) | tee $(BUILD)/drc_coverage_$(TOP).txt
 
 # CONTINUOUS INTEGRATION
 CI_LOGS = $(BUILD)/ci
