@@ -253,3 +253,97 @@ test-final-workload:
 	grep -q 'no bench line shows no buffer overflow or underflow for lane(s) 3$$' $(CHECK_CASES)/workload_lane_missing.txt
 	grep -q 'no bench line shows words per rx_clk cycle for lane(s) 7$$' $(CHECK_CASES)/workload_lane_missing.txt
 	grep -q '^FAIL, 2 problem' $(CHECK_CASES)/workload_lane_missing.rst
+
+# LANE POWER FROM THE WORKLOAD RUN
+# The lane's database as the place stage left it (POWER_STAGE=final takes the
+# final one with its SPEF): its netlist under lane 0 of the bench's workload
+# run, each net's toggles and time high over the whole run, and the power at
+# TT with parasitics estimated from placement. It judges no limit, so it
+# stays out of checks; it fails when the run fails or nets lack activity.
+POWER_STAGE ?= place
+POWER_DEF   ?= $(if $(filter final,$(POWER_STAGE)),$(CHECK_LANE_LAYOUT),$(BUILD)/$(LANE)/place/place.def)
+POWER_SPEF  ?= $(if $(filter final,$(POWER_STAGE)),$(CHECK_LANE_SPEF))
+POWER_DIR   ?= $(CHECK_LOGS)/power_$(POWER_STAGE)
+POWER_TEST  ?= workload
+POWER_SEED  ?= 1
+POWER_SCOPE ?= kabru_tb.dut.u_lane0
+POWER_ACTIVITY ?= $(POWER_DIR)/activity.tsv
+POWER_MAX_UNANNOTATED ?= 2
+POWER_SPLIT ?= u_elastic_buffer
+VERILATOR ?= verilator
+
+POWER_LIBS = $(foreach vt,RVT LVT SLVT,\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
+
+power_env = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(TOOL_THREADS) POWER_DEF=$(POWER_DEF) \
+  POWER_NETLIST=$(POWER_DIR)/$(LANE).v POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+  POWER_ANNOTATION=$(POWER_DIR)/annotation.txt POWER_INSTANCES=$(POWER_DIR)/instances.json \
+  POWER_MAX_UNANNOTATED=$(POWER_MAX_UNANNOTATED)
+
+# One timed step: $(1) label, $(2) command, $(3) log
+define power_step
+	@start=$$(date +%s); status=0; $(2) > $(3) 2>&1 || status=$$?; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(POWER_DIR)/times.txt; \
+	if [ $$status -ne 0 ]; then grep -E '^ERROR|^Error|%Error' $(3) | head -n 20 || tail -n 20 $(3); \
+	  echo "FAIL: $(1) exited with $$status, log $(3)"; exit 1; fi
+endef
+
+# The bench's test tasks compile into one coroutine of half a million lines.
+# At -O1 gcc took about 19 minutes on it and the run one; at -O0 the build
+# took 5 and the run 6.5, so -O0 is used.
+verilator_options = --cc --exe --build -j $(TOOL_THREADS) --timing --timescale 1ns/1ps --trace-saif --trace-underscore \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  --x-initial unique --x-assign unique --top-module kabru_tb --prefix Vbench -o bench \
+  --output-split-cfuncs 1000 -CFLAGS -O0
+
+# Power of the netlist in $(POWER_DIR) from the activity file
+define power_report
+	@mkdir -p $(POWER_DIR)
+	$(call power_step,power,$(power_env) POWER_STEP=power $(OPENROAD) -no_splash -no_init -threads $(TOOL_THREADS) -exit scripts/power_placed.tcl,$(POWER_DIR)/power.log)
+	@grep 'nets without activity' $(POWER_DIR)/power.log
+	$(PYTHON) scripts/power_placed.py report --design '$(LANE) $(POWER_STAGE) ($(POWER_DEF))' --liberty $(POWER_LIBS) \
+	  --netlist $(POWER_DIR)/$(LANE).v --power $(POWER_DIR)/instances.json --annotation $(POWER_DIR)/annotation.txt \
+	  --clock-ports core_clk rx_clk scan_clk --split $(POWER_SPLIT) \
+	  --parasitics '$(if $(POWER_SPEF),parasitics from $(POWER_SPEF),parasitics estimated from placement)' \
+	  --out $(POWER_DIR)/power.txt
+endef
+
+.PHONY: power-placed-lane power-lane-activity power-lane-report test-power-placed
+power-placed-lane: power-lane-activity
+	$(power_report)
+
+# The report alone, on the activity that power-lane-activity left
+power-lane-report:
+	$(power_report)
+
+power-lane-activity:
+	@rm -rf $(POWER_DIR)
+	@mkdir -p $(POWER_DIR)
+	@test -f $(POWER_DEF) || { echo "FAIL: no database $(POWER_DEF)"; exit 1; }
+	$(call power_step,netlist,$(power_env) POWER_STEP=netlist $(OPENROAD) -no_splash -no_init -exit scripts/power_placed.tcl,$(POWER_DIR)/netlist.log)
+	$(call power_step,cell models,$(PYTHON) scripts/power_placed.py models --liberty $(POWER_LIBS) --out $(POWER_DIR)/cell_models.v,$(POWER_DIR)/models.log)
+	$(PYTHON) scripts/power_placed.py bench --design designs/$(LANE).json --bench-top kabru_tb \
+	  --sources $(COMMON_RTL) --netlist $(POWER_DIR)/$(LANE).v --models $(POWER_DIR)/cell_models.v --work $(POWER_DIR)
+	$(call power_step,simulator build,cd $(POWER_DIR) && $(VERILATOR) $(verilator_options) --Mdir obj trace.vlt -f bench.f $(CURDIR)/scripts/power_placed.cpp,$(POWER_DIR)/build.log)
+	@start=$$(date +%s); status=0; \
+	$(POWER_DIR)/obj/bench +test=$(POWER_TEST) +seed=$(POWER_SEED) +verilator+seed+$(POWER_SEED) +verilator+rand+reset+2 \
+	  +saif=$(POWER_DIR)/$(POWER_TEST).saif +saif_scope=$(POWER_SCOPE) > $(POWER_DIR)/$(POWER_TEST).log 2>&1 || status=$$?; \
+	echo "simulation: $$(( $$(date +%s) - start )) s" | tee -a $(POWER_DIR)/times.txt; \
+	$(PYTHON) scripts/power_placed.py judge --log $(POWER_DIR)/$(POWER_TEST).log --status $$status
+	$(PYTHON) scripts/power_placed.py activity --saif $(POWER_DIR)/$(POWER_TEST).saif --scope $(POWER_SCOPE) \
+	  --out $(POWER_DIR)/activity.tsv
+
+# The case holds the top's port activity, so nearly every lane net is left
+# without activity and the power step must stop.
+test-power-placed:
+	@mkdir -p $(CHECK_CASES)/power_placed
+	! $(power_env) POWER_ACTIVITY=tests/cases/power_placed_wrong_design.tsv \
+	  POWER_ANNOTATION=$(CHECK_CASES)/power_placed/annotation.txt POWER_INSTANCES=$(CHECK_CASES)/power_placed/instances.json \
+	  POWER_STEP=power $(OPENROAD) -no_splash -no_init -threads $(TOOL_THREADS) -exit scripts/power_placed.tcl \
+	  > $(CHECK_CASES)/power_placed.txt 2>&1
+	grep -q '^ERROR: [0-9]* of [0-9]* nets have no activity' $(CHECK_CASES)/power_placed.txt
+	@grep '^ERROR' $(CHECK_CASES)/power_placed.txt
