@@ -139,6 +139,9 @@ test-scripts:
 	  > $(BUILD)/tests/drc_windows.txt
 	grep -q 'FAIL tests/cases/drc_draw_no_check: the report has no drc check' $(BUILD)/tests/drc_windows.txt
 	grep -q 'FAIL tests/cases/drc_draw_no_windows: 0 window files, but the check ran on 2' $(BUILD)/tests/drc_windows.txt
+	! $(PYTHON) scripts/power_groups.py --label case tests/cases/power_placed_wrong_design.tsv \
+	  > $(BUILD)/tests/power_groups.txt 2>&1
+	grep -q 'FAIL tests/cases/power_placed_wrong_design.tsv: not a per-instance power table' $(BUILD)/tests/power_groups.txt
 
 # EVERYTHING
 .PHONY: all
