@@ -142,6 +142,9 @@ test-scripts:
 	! $(PYTHON) scripts/power_groups.py --label case tests/cases/power_placed_wrong_design.tsv \
 	  > $(BUILD)/tests/power_groups.txt 2>&1
 	grep -q 'FAIL tests/cases/power_placed_wrong_design.tsv: not a per-instance power table' $(BUILD)/tests/power_groups.txt
+	! $(PYTHON) scripts/power_sources.py --config signoff/$(TOP).toml --report tests/cases/power_sources_moved.toml \
+	  > $(BUILD)/tests/power_sources.txt
+	grep -q '^FAIL VDD: .* configured, 2 in the layout' $(BUILD)/tests/power_sources.txt
 
 # EVERYTHING
 .PHONY: all

@@ -53,12 +53,16 @@ need_simulator = $(if $(SIM_HARNESS),,$(error SIM_HARNESS, the simulator's comma
 
 .PHONY: checks check-flat-timing check-clock-tree check-gray-buses check-level-figures \
   check-four-state check-four-state-netlist check-scan-shift \
-  check-flat-timing-placed check-gray-buses-placed check-clock-tree-placed
+  check-flat-timing-placed check-gray-buses-placed check-clock-tree-placed check-power-sources
 
 checks: check-flat-timing check-clock-tree check-gray-buses check-level-figures check-four-state \
-  check-four-state-netlist check-scan-shift
+  check-four-state-netlist check-scan-shift check-power-sources
 
 # FLAT TIMING
+# The top's sign-off feeds its grid at the points that its final stage wrote.
+check-power-sources:
+	$(PYTHON) scripts/power_sources.py --config signoff/$(TOP).toml --report $(CHECK_TOP_FINAL)/reports/power_sources.toml
+
 check-flat-timing:
 	$(PYTHON) scripts/flat_timing.py $(flat_final) $(flat_modes) --corners $(CHECK_CORNERS) \
 	  --log-dir $(CHECK_LOGS)/flat_timing

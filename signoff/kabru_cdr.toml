@@ -39,12 +39,13 @@ lib = { slow = "$lane_views/cdr_lane.ss.lib", typical = "$lane_views/cdr_lane.tt
 # on a 38 um pitch in two rows, at a quarter and three quarters of the die's
 # height, and each pad feeds the M9 straps under it at the row's height. The
 # points are written by the top's final stage (flow/kabru_cdr/final.tcl, into
-# reports/power_sources.toml) and copied here. Each SRAM counts at no less
+# reports/power_sources.toml) and copied here; make checks fails while the
+# two differ. Each SRAM counts at no less
 # than 3 mW on top of its Liberty's figure.
 [power]
 macro_mw.fakeram_256x64 = 3.0
-sources.VDD = [["M9", 31.200, 25.380], ["M9", 25.800, 25.380], ["M9", 20.400, 25.380], ["M9", 106.800, 25.380], ["M9", 101.400, 25.380], ["M9", 96.000, 25.380], ["M9", 182.400, 25.380], ["M9", 177.000, 25.380], ["M9", 171.600, 25.380], ["M9", 258.000, 25.380], ["M9", 252.600, 25.380], ["M9", 247.200, 25.380], ["M9", 333.600, 25.380], ["M9", 328.200, 25.380], ["M9", 322.800, 25.380], ["M9", 409.200, 25.380], ["M9", 403.800, 25.380], ["M9", 398.400, 25.380], ["M9", 484.800, 25.380], ["M9", 479.400, 25.380], ["M9", 565.800, 25.380], ["M9", 560.400, 25.380], ["M9", 555.000, 25.380], ["M9", 69.000, 76.140], ["M9", 63.600, 76.140], ["M9", 58.200, 76.140], ["M9", 144.600, 76.140], ["M9", 139.200, 76.140], ["M9", 133.800, 76.140], ["M9", 220.200, 76.140], ["M9", 214.800, 76.140], ["M9", 209.400, 76.140], ["M9", 295.800, 76.140], ["M9", 290.400, 76.140], ["M9", 285.000, 76.140], ["M9", 371.400, 76.140], ["M9", 366.000, 76.140], ["M9", 360.600, 76.140], ["M9", 447.000, 76.140], ["M9", 441.600, 76.140], ["M9", 436.200, 76.140], ["M9", 528.000, 76.140], ["M9", 522.600, 76.140], ["M9", 517.200, 76.140]]
-sources.VSS = [["M9", 71.700, 25.380], ["M9", 66.300, 25.380], ["M9", 60.900, 25.380], ["M9", 147.300, 25.380], ["M9", 141.900, 25.380], ["M9", 136.500, 25.380], ["M9", 222.900, 25.380], ["M9", 217.500, 25.380], ["M9", 212.100, 25.380], ["M9", 298.500, 25.380], ["M9", 293.100, 25.380], ["M9", 287.700, 25.380], ["M9", 374.100, 25.380], ["M9", 368.700, 25.380], ["M9", 363.300, 25.380], ["M9", 449.700, 25.380], ["M9", 444.300, 25.380], ["M9", 438.900, 25.380], ["M9", 525.300, 25.380], ["M9", 519.900, 25.380], ["M9", 514.500, 25.380], ["M9", 33.900, 76.140], ["M9", 28.500, 76.140], ["M9", 23.100, 76.140], ["M9", 109.500, 76.140], ["M9", 104.100, 76.140], ["M9", 98.700, 76.140], ["M9", 185.100, 76.140], ["M9", 179.700, 76.140], ["M9", 174.300, 76.140], ["M9", 260.700, 76.140], ["M9", 255.300, 76.140], ["M9", 249.900, 76.140], ["M9", 336.300, 76.140], ["M9", 330.900, 76.140], ["M9", 325.500, 76.140], ["M9", 411.900, 76.140], ["M9", 406.500, 76.140], ["M9", 401.100, 76.140], ["M9", 487.500, 76.140], ["M9", 482.100, 76.140], ["M9", 476.700, 76.140], ["M9", 563.100, 76.140], ["M9", 557.700, 76.140], ["M9", 552.300, 76.140]]
+sources.VDD = [["M9", 31.200, 25.380], ["M9", 25.800, 25.380], ["M9", 20.400, 25.380], ["M9", 106.800, 25.380], ["M9", 101.400, 25.380], ["M9", 96.000, 25.380], ["M9", 182.400, 25.380], ["M9", 177.000, 25.380], ["M9", 171.600, 25.380], ["M9", 258.000, 25.380], ["M9", 252.600, 25.380], ["M9", 247.200, 25.380], ["M9", 333.600, 25.380], ["M9", 328.200, 25.380], ["M9", 322.800, 25.380], ["M9", 409.200, 25.380], ["M9", 403.800, 25.380], ["M9", 398.400, 25.380], ["M9", 484.800, 25.380], ["M9", 479.400, 25.380], ["M9", 474.000, 25.380], ["M9", 560.400, 25.380], ["M9", 555.000, 25.380], ["M9", 549.600, 25.380], ["M9", 69.000, 76.140], ["M9", 63.600, 76.140], ["M9", 58.200, 76.140], ["M9", 144.600, 76.140], ["M9", 139.200, 76.140], ["M9", 133.800, 76.140], ["M9", 220.200, 76.140], ["M9", 214.800, 76.140], ["M9", 209.400, 76.140], ["M9", 295.800, 76.140], ["M9", 290.400, 76.140], ["M9", 285.000, 76.140], ["M9", 371.400, 76.140], ["M9", 366.000, 76.140], ["M9", 360.600, 76.140], ["M9", 447.000, 76.140], ["M9", 441.600, 76.140], ["M9", 436.200, 76.140], ["M9", 522.600, 76.140], ["M9", 517.200, 76.140], ["M9", 511.800, 76.140]]
+sources.VSS = [["M9", 66.300, 25.380], ["M9", 60.900, 25.380], ["M9", 55.500, 25.380], ["M9", 141.900, 25.380], ["M9", 136.500, 25.380], ["M9", 131.100, 25.380], ["M9", 217.500, 25.380], ["M9", 212.100, 25.380], ["M9", 206.700, 25.380], ["M9", 293.100, 25.380], ["M9", 287.700, 25.380], ["M9", 374.100, 25.380], ["M9", 368.700, 25.380], ["M9", 363.300, 25.380], ["M9", 449.700, 25.380], ["M9", 444.300, 25.380], ["M9", 438.900, 25.380], ["M9", 525.300, 25.380], ["M9", 519.900, 25.380], ["M9", 514.500, 25.380], ["M9", 28.500, 76.140], ["M9", 23.100, 76.140], ["M9", 17.700, 76.140], ["M9", 104.100, 76.140], ["M9", 98.700, 76.140], ["M9", 93.300, 76.140], ["M9", 179.700, 76.140], ["M9", 174.300, 76.140], ["M9", 168.900, 76.140], ["M9", 255.300, 76.140], ["M9", 249.900, 76.140], ["M9", 244.500, 76.140], ["M9", 336.300, 76.140], ["M9", 330.900, 76.140], ["M9", 325.500, 76.140], ["M9", 411.900, 76.140], ["M9", 406.500, 76.140], ["M9", 401.100, 76.140], ["M9", 487.500, 76.140], ["M9", 482.100, 76.140], ["M9", 476.700, 76.140], ["M9", 563.100, 76.140], ["M9", 557.700, 76.140], ["M9", 552.300, 76.140]]
 
 # PORT BUDGETS
 # In shift mode only scan_in*, scan_out* and the resets carry data, with the
