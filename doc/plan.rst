@@ -41,9 +41,11 @@ Size
 
 The estimates above, 205,000 cells for the block, were made before the RTL.
 We correct them to the counts of the current databases: synthesis of the
-frozen RTL (bcb045e) and the final databases of release 1.0, built at
-39a609a. ``make placed-cells``, run on those databases, prints this table
-from them and the synthesis counts.
+RTL of release 1.1, with its clock gates, and its final databases, built at
+7884336 by the record run. ``make placed-cells``, run on those databases,
+prints this table from them and the synthesis counts. Release 1.0 had
+14,577 synthesized and 16,277 placed cells a lane, and 129,766 and 147,077
+in the block.
 
 .. list-table::
    :header-rows: 1
@@ -57,29 +59,29 @@ from them and the synthesis counts.
      - fill
      - placed with taps, tie cells and fill
    * - ``cdr_lane``, one of 8
-     - 14,577
-     - 4,669
-     - 16,277
+     - 14,316
+     - 4,674
+     - 16,466
      - 794
      - 4
-     - 77,173
-     - 94,248
+     - 75,564
+     - 92,828
    * - ``kabru_cdr``, own cells
      - 13,150
      - 4,161
-     - 16,861
-     - 1,648
+     - 17,514
+     - 1,647
      - 5
-     - 202,852
-     - 221,366
+     - 202,059
+     - 221,225
    * - block, 8 x ``cdr_lane`` and the top
-     - 129,766
-     - 41,513
-     - 147,077
-     - 8,000
+     - 127,678
+     - 41,553
+     - 149,242
+     - 7,999
      - 37
-     - 820,236
-     - 975,350
+     - 806,571
+     - 963,849
 
 Placed standard cells are the synthesized logic with the clock trees, the
 scan lockup latches and the buffers that repair added, tie cells apart. The
@@ -88,13 +90,13 @@ The lane places 1,150 fewer standard cells than in the second pass, 1,075
 of them hold buffers that shift mode no longer needs (*Static functional
 pins in shift mode*).
 
-Against the first estimates, the lane synthesizes to 61% of its 24,000
-cells, the top to 101% of its 13,000, and the block to 63% of 205,000, or
-72% counted in placed standard cells.
+Against the first estimates, the lane synthesizes to 60% of its 24,000
+cells, the top to 101% of its 13,000, and the block to 62% of 205,000, or
+73% counted in placed standard cells.
 
 The shortfall lies in the lane's combinational logic. The lane estimate was
 made for about 4,500 flops (*First synthesis and the choice of DFE_TAPS*),
-and the lane has 4,669, so the flops came within 4% of it. The other 9,908
+and the lane has 4,674, so the flops came within 4% of it. The other 9,642
 cells are about half of the 19,500 that the estimate left for combinational
 logic. The top's estimate held, so the whole difference of the block comes
 from the eight lanes. No logic was added to reach the old figure and no

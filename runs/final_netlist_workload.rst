@@ -2,13 +2,13 @@ Workload on the final netlists
 ==============================
 
 Written by ``scripts/final_workload.py`` from a run of the bench's ``workload`` test
-on the final netlists of commit ``39a609a`` (source tree clean).
+on the final netlists of commit ``7884336`` (source tree clean).
 
 The top's routed netlist ran with the lane's routed netlist under all eight
 instances, on the kit's cell models without delays, each lane on its own
 rx_clk with its own offset and phase. The design started from a random
 two-state state (seed 1).
-The simulator took 9 min 9 s and exited with 0.
+The simulator took 7 min 28 s and exited with 0.
 
 .. list-table::
    :header-rows: 1
@@ -16,9 +16,9 @@ The simulator took 9 min 9 s and exited with 0.
    * - netlist
      - sha256
    * - ``build/cdr_lane/final/cdr_lane.v``
-     - ``7ff7a1e217dd4fa8e023e6ddc42081c62d35cacf672320a863696e17cc277721``
+     - ``40dcbecb9a815c14361f80621e4ec9a5a354453e8d4ca3ba6eaf69e599084e36``
    * - ``build/kabru_cdr/final/kabru_cdr.v``
-     - ``15aa61c9cb9124afc442403cd4c9768dc3961d93c578e6789057c9b2fb42eed0``
+     - ``25cd3a36e32ae464a94504ab6c0612279e31bbbe5ebb1d81ece72e5cbf203ac1``
 
 Per lane
 --------

@@ -1,7 +1,7 @@
 Gray buses
 ==========
 
-Written by ``scripts/gray_buses.py`` from the routed databases of commit ``39a609a``
+Written by ``scripts/gray_buses.py`` from the routed databases of commit ``7884336``
 (source tree clean).
 
 Every register of several bits that crosses between clocks through two-flop
@@ -44,20 +44,20 @@ of its cdr_lane instances (160 first stages in all).
      - rx_clk
      - core_clk
      - ``u_elastic_buffer.u_read.u_write_sync.meta``
-     - 197.0
-     - 37.5
-     - 89.9
-     - 16.3
+     - 169.3
+     - 15.7
+     - 78.3
+     - 7.4
      - pass
    * - ``u_elastic_buffer.u_read.read_gray``
      - 5
      - core_clk
      - rx_clk
      - ``u_elastic_buffer.u_write.u_read_sync.meta``
-     - 179.9
-     - 18.3
-     - 84.1
-     - 9.1
+     - 179.2
+     - 29.3
+     - 83.5
+     - 13.6
      - pass
 
 ``kabru_cdr``, partitions in place
@@ -81,160 +81,160 @@ of its cdr_lane instances (160 first stages in all).
      - rx_clk0
      - core_clk
      - ``u_lane0/u_elastic_buffer.u_read.u_write_sync.meta``
-     - 197.0
-     - 37.5
-     - 89.9
-     - 16.3
+     - 169.3
+     - 15.7
+     - 78.3
+     - 7.4
      - pass
    * - ``u_lane0/u_elastic_buffer.u_read.read_gray``
      - 5
      - core_clk
      - rx_clk0
      - ``u_lane0/u_elastic_buffer.u_write.u_read_sync.meta``
-     - 179.9
-     - 18.3
-     - 84.1
-     - 9.1
+     - 179.2
+     - 29.3
+     - 83.5
+     - 13.6
      - pass
    * - ``u_lane1/u_elastic_buffer.u_write.write_gray``
      - 5
      - rx_clk1
      - core_clk
      - ``u_lane1/u_elastic_buffer.u_read.u_write_sync.meta``
-     - 197.0
-     - 37.5
-     - 89.9
-     - 16.3
+     - 169.3
+     - 15.7
+     - 78.3
+     - 7.4
      - pass
    * - ``u_lane1/u_elastic_buffer.u_read.read_gray``
      - 5
      - core_clk
      - rx_clk1
      - ``u_lane1/u_elastic_buffer.u_write.u_read_sync.meta``
-     - 179.9
-     - 18.3
-     - 84.1
-     - 9.1
+     - 179.2
+     - 29.3
+     - 83.5
+     - 13.6
      - pass
    * - ``u_lane2/u_elastic_buffer.u_write.write_gray``
      - 5
      - rx_clk2
      - core_clk
      - ``u_lane2/u_elastic_buffer.u_read.u_write_sync.meta``
-     - 197.0
-     - 37.5
-     - 89.9
-     - 16.3
+     - 169.3
+     - 15.7
+     - 78.3
+     - 7.4
      - pass
    * - ``u_lane2/u_elastic_buffer.u_read.read_gray``
      - 5
      - core_clk
      - rx_clk2
      - ``u_lane2/u_elastic_buffer.u_write.u_read_sync.meta``
-     - 179.9
-     - 18.2
-     - 84.1
-     - 9.1
+     - 179.2
+     - 29.3
+     - 83.5
+     - 13.6
      - pass
    * - ``u_lane3/u_elastic_buffer.u_write.write_gray``
      - 5
      - rx_clk3
      - core_clk
      - ``u_lane3/u_elastic_buffer.u_read.u_write_sync.meta``
-     - 197.0
-     - 37.5
-     - 89.9
-     - 16.3
+     - 169.3
+     - 15.7
+     - 78.3
+     - 7.4
      - pass
    * - ``u_lane3/u_elastic_buffer.u_read.read_gray``
      - 5
      - core_clk
      - rx_clk3
      - ``u_lane3/u_elastic_buffer.u_write.u_read_sync.meta``
-     - 179.9
-     - 18.3
-     - 84.1
-     - 9.1
+     - 179.2
+     - 29.3
+     - 83.5
+     - 13.6
      - pass
    * - ``u_lane4/u_elastic_buffer.u_write.write_gray``
      - 5
      - rx_clk4
      - core_clk
      - ``u_lane4/u_elastic_buffer.u_read.u_write_sync.meta``
-     - 197.0
-     - 37.5
-     - 89.9
-     - 16.3
+     - 169.3
+     - 15.7
+     - 78.3
+     - 7.4
      - pass
    * - ``u_lane4/u_elastic_buffer.u_read.read_gray``
      - 5
      - core_clk
      - rx_clk4
      - ``u_lane4/u_elastic_buffer.u_write.u_read_sync.meta``
-     - 179.9
-     - 18.2
-     - 84.1
-     - 9.1
+     - 179.2
+     - 29.3
+     - 83.5
+     - 13.6
      - pass
    * - ``u_lane5/u_elastic_buffer.u_write.write_gray``
      - 5
      - rx_clk5
      - core_clk
      - ``u_lane5/u_elastic_buffer.u_read.u_write_sync.meta``
-     - 197.0
-     - 37.5
-     - 89.9
-     - 16.3
+     - 169.3
+     - 15.7
+     - 78.3
+     - 7.4
      - pass
    * - ``u_lane5/u_elastic_buffer.u_read.read_gray``
      - 5
      - core_clk
      - rx_clk5
      - ``u_lane5/u_elastic_buffer.u_write.u_read_sync.meta``
-     - 179.9
-     - 18.2
-     - 84.1
-     - 9.1
+     - 179.2
+     - 29.3
+     - 83.5
+     - 13.6
      - pass
    * - ``u_lane6/u_elastic_buffer.u_write.write_gray``
      - 5
      - rx_clk6
      - core_clk
      - ``u_lane6/u_elastic_buffer.u_read.u_write_sync.meta``
-     - 197.0
-     - 37.5
-     - 89.9
-     - 16.3
+     - 169.3
+     - 15.7
+     - 78.3
+     - 7.4
      - pass
    * - ``u_lane6/u_elastic_buffer.u_read.read_gray``
      - 5
      - core_clk
      - rx_clk6
      - ``u_lane6/u_elastic_buffer.u_write.u_read_sync.meta``
-     - 179.9
-     - 18.3
-     - 84.1
-     - 9.1
+     - 179.2
+     - 29.3
+     - 83.5
+     - 13.6
      - pass
    * - ``u_lane7/u_elastic_buffer.u_write.write_gray``
      - 5
      - rx_clk7
      - core_clk
      - ``u_lane7/u_elastic_buffer.u_read.u_write_sync.meta``
-     - 197.0
-     - 37.5
-     - 89.9
-     - 16.3
+     - 169.3
+     - 15.7
+     - 78.3
+     - 7.4
      - pass
    * - ``u_lane7/u_elastic_buffer.u_read.read_gray``
      - 5
      - core_clk
      - rx_clk7
      - ``u_lane7/u_elastic_buffer.u_write.u_read_sync.meta``
-     - 179.9
-     - 18.3
-     - 84.1
-     - 9.1
+     - 179.2
+     - 29.3
+     - 83.5
+     - 13.6
      - pass
 
 Inputs
@@ -246,13 +246,13 @@ Inputs
    * - file
      - sha256
    * - ``build/cdr_lane/final/cdr_lane.v``
-     - ``7ff7a1e217dd4fa8e023e6ddc42081c62d35cacf672320a863696e17cc277721``
+     - ``40dcbecb9a815c14361f80621e4ec9a5a354453e8d4ca3ba6eaf69e599084e36``
    * - ``build/cdr_lane/final/cdr_lane.spef``
-     - ``fd116e5f8d0ca748d792c393ca51108994b63ee2f69b7f1229588d5d508bd337``
+     - ``caedd926279f47083063d501f816760a90e3661baba3030f27529fee898bfb6b``
    * - ``build/kabru_cdr/final/kabru_cdr.v``
-     - ``15aa61c9cb9124afc442403cd4c9768dc3961d93c578e6789057c9b2fb42eed0``
+     - ``25cd3a36e32ae464a94504ab6c0612279e31bbbe5ebb1d81ece72e5cbf203ac1``
    * - ``build/kabru_cdr/final/kabru_cdr.spef``
-     - ``6d95f67b85852f9e203c83e8a2cacfb2cd3e67c37cc9ffe17e1ef7596f9785cd``
+     - ``16797af5225af51ed46ed6338a3954bacf7c3e32d067c548182ff17a078cf2df``
 
 Result
 ------

@@ -437,3 +437,136 @@ four threads. Every stage of both layouts printed the same figures as the
 third-pass rows above, so they are not repeated, and the routed netlists
 have the same sha256 as in the third-pass workload record. The record of
 the run is *Release 1.0*.
+
+Lane ``cdr_lane``, release 1.1 (clock gates, record run at 7884336)
+-------------------------------------------------------------------
+
+The RTL gains fifteen clock gates (*Lane power, release 1.1*). The die is
+72.576 x 73.440 um, since the floorplan sizes the core from the cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS (ps)
+     - rx_clk WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - global placement, chain stitched
+     - -50.7
+     - +107.3
+     - -769.9
+     -
+     -
+     -
+     - 2,755.2
+     - 54.1%
+   * - placement
+     - +68.5
+     - +36.6
+     - 0
+     -
+     -
+     -
+     - 2,827.7
+     - 55.5%
+   * - clock tree and repair
+     - +69.8
+     - +51.0
+     - 0
+     - +10.0
+     -
+     -
+     - 2,945.0
+     - 57.8%
+   * - global route
+     - +15.7
+     - +40.1
+     - 0
+     - +10.1
+     - 0
+     -
+     - 2,968.6
+     - 58.3%
+   * - detailed route, ECO and final
+     - +20.2
+     - +48.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 2,968.6
+     - 58.3%
+
+Top ``kabru_cdr``, release 1.1 (record run at 7884336)
+------------------------------------------------------
+
+The top's RTL and flow are those of release 1.0; only the lane's views
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS (ps)
+     - cfg_clk WNS (ps)
+     - rx_clk WNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - global placement
+     - -4.5
+     - +577.3
+     - +205.0
+     -
+     -
+     -
+     - 2,588.3
+     - 51.8%
+   * - placement
+     - +51.1
+     - +562.6
+     - +205.0
+     -
+     -
+     -
+     - 2,617.1
+     - 52.0%
+   * - clock tree and repair
+     - +9.9
+     - +471.8
+     - +68.9
+     - -4.0
+     -
+     -
+     - 2,737.6
+     - 52.8%
+   * - global route
+     - +10.5
+     - +482.3
+     - +69.0
+     - +9.4
+     - 1
+     -
+     - 2,811.3
+     - 53.2%
+   * - detailed route, ECO and final
+     - +27.9
+     - +486.4
+     - +69.4
+     - +9.9
+     - 0
+     - 0
+     - 2,811.3
+     - 53.2%
+
+The clock stage left a hold miss of 4.0 ps at FF, which the repair on the
+global route removed. Global routing ended one track short on one M5 edge
+near (329, 86) um after 27 extra iterations (release 1.0 ended with none),
+and the detailed router then finished with no marker.
