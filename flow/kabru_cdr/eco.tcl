@@ -36,7 +36,7 @@ set limits [limit_violations]
 set broken [tcl::mathop::+ {*}[dict values $limits]]
 puts [format "eco: worst setup %.1f ps, hold %.1f ps, limits broken %s" $setup $hold $limits]
 
-if {$setup < 0 || $hold < 0 || $broken > 0} {
+if {$setup < $eco_setup_margin || $hold < 0 || $broken > 0} {
   # ECO ROUND
   # Only what fails is repaired. Cells that stand now are locked while the new
   # and resized ones are legalized, and the nets whose pins changed or moved
@@ -44,8 +44,8 @@ if {$setup < 0 || $hold < 0 || $broken > 0} {
   if {$broken > 0} {
     repair_design_all_ports
   }
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin $setup_margin
+  if {$setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {$hold < 0} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

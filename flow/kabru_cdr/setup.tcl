@@ -81,6 +81,11 @@ set cfg_shift_lead 100                      ;# cfg_clk registers at most this fa
 set hold_margin 10
 set setup_margin 0
 set hold_buffer_percent 40
+# The flow counts the port budgets from its own pick of the mean clock
+# arrival. Sign-off picks again at each corner with the parasitics read, and
+# found mc_frame_strobe 4.2 ps worse than the flow did, so the routed
+# database is repaired to this much setup slack.
+set eco_setup_margin 8
 # The delay cells are barred with the platform's fractional drives, and are
 # freed for repair after the tree: for hold they need half the cells of plain
 # buffers.
