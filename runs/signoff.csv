@@ -14,16 +14,16 @@ cdr_lane,synth_cells,14316
 cdr_lane,timed_endpoints,19115
 cdr_lane,wire_length_um,86800.3
 kabru_cdr,bench_lane_words_per_rx_cycle,1
-kabru_cdr,cell_area_um2,2763.26
+kabru_cdr,cell_area_um2,2806.58
 kabru_cdr,core_area_um2,15206.1
 kabru_cdr,die_area_um2,58943.3
 kabru_cdr,excepted_endpoints,3872
 kabru_cdr,exceptions,18
-kabru_cdr,hold_slack_ns,0.010318
+kabru_cdr,hold_slack_ns,0.010442
 kabru_cdr,max_delays_ns,0.8889
 kabru_cdr,period_ns,0.8889
 kabru_cdr,power_mw,90.7536
-kabru_cdr,setup_slack_ns,0.030332
+kabru_cdr,setup_slack_ns,0.008086
 kabru_cdr,synth_cells,13150
 kabru_cdr,timed_endpoints,22387
-kabru_cdr,wire_length_um,233252
+kabru_cdr,wire_length_um,236791
