@@ -226,6 +226,18 @@ covers it. Bench runs are named by their plusargs.
      - the scan shift simulation, which toggles every functional input on
        every shift cycle, the shift-mode timing of both levels, and the
        record *Static functional pins in shift mode*
+   * - L2
+     - Release 1.1's narrower lane moved the top's pads and put the core_clk
+       port above an SRAM. Sign-off still fed the grid at release 1.0's pad
+       points, and the clock roots stood at a row's end beside the SRAM,
+       10 um from the last M5 strap that reaches the top rows: VSS dropped
+       2.0% at the core_clk mux against 1.75%.
+     - high
+     - The pad points are copied from the final stage's report, and a check
+       fails while they differ. The clock roots stand at the nearest M5
+       supply strap that reaches their row.
+     - ``make checks`` (``check-power-sources``), sign-off's IR check in the
+       release run
    * - P1
      - Lane registers: the request, settings, response and ``FRAME_WORDS``
        flops move behind clock gates. A settings field that must take its

@@ -185,12 +185,22 @@ worktree and an empty build folder (17:28 to 19:10), rebuilt both levels
   30 and 19 of 20.
 - ``kabru_cdr``: SIGNOFF FAIL on ir alone, 28 checks passed, goals
   included. Power 90.75 mW (goal 92.0), setup +30.3 ps, hold +10.3 ps,
-  mutants 29 of 30 and 20 of 20. The IR check fed the grid at release 1.0's
-  pad points, which the configuration still held while the narrower lane
-  had moved the pads (VSS 1.97% against 1.75%, at the core_clk mux). The
-  points were brought up to date in 2949094, and ``make checks`` now fails
-  while they differ from the layout. The recorded figures hold no IR drop
-  and do not depend on the points.
+  mutants 29 of 30 and 20 of 20. VSS dropped 1.97% against 1.75% at the
+  core_clk mux. Two causes were found. The configuration still held release
+  1.0's pad points, while the narrower lane had moved the pads; they were
+  brought up to date in 2949094, and ``make checks`` now fails while they
+  differ from the layout. With the right points the drop was still 2.0%
+  (``--only ir``): the port lies above an SRAM, and the clock roots stood at
+  the east end of a row segment beside it, 10 um from the last M5 strap that
+  reaches the top rows. bd35674 places them at the nearest such strap, and
+  ``--only ir`` then gave 0.61%. The routed top then missed setup by
+  0.24 ps on ``mc_frame_strobe`` in sign-off's view, since sign-off picks
+  its reference for the port budgets at each corner with the parasitics
+  read, and cdc3e70 repairs the routed database to 8 ps of setup slack.
+  c789d4e renewed the top's layout figures in ``runs/signoff.csv`` with
+  ``--only slack,size,placement,routing --record``, since the setup slack
+  had moved from 30.3 to 8.1 ps; the other figures of both levels are
+  those of the record run.
 
 From the lane's report::
 
@@ -207,7 +217,7 @@ Two survivors sit on RTL changed for release 1.1, and the locked bench
 gets no new test for them:
 
 - Lane 3, ``hit_sum`` bit 14 of level 1 stuck at 0 (``level_stats.sv``, the
-  period sums). The bench's periods are at most 64 words, 2,048 samples,
+  period sums). The bench's periods are at most 96 words, 3,072 samples,
   so no period's hit count reaches 16,384.
 - Top 3, ``kp_field`` bit 3 stuck at 1 in lane 0's registers
   (``lane_regs.sv``, the settings). The bench writes ``CDR_CFG`` on lanes 1

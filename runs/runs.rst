@@ -570,3 +570,63 @@ The clock stage left a hold miss of 4.0 ps at FF, which the repair on the
 global route removed. Global routing ended one track short on one M5 edge
 near (329, 86) um after 27 extra iterations (release 1.0 ended with none),
 and the detailed router then finished with no marker.
+
+Top ``kabru_cdr``, release 1.1 (clock roots at a strap and ECO, cdc3e70)
+------------------------------------------------------------------------
+
+The record run's top failed sign-off's IR check at the core_clk mux
+(*Lane power, release 1.1*, Sign-off). The roots now stand at the nearest
+M5 supply strap, and the ECO stage repairs the routed database to 8 ps of
+setup slack. The stages up to placement are those of the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS (ps)
+     - cfg_clk WNS (ps)
+     - rx_clk WNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - clock tree and repair
+     - +26.4
+     - +426.6
+     - +68.9
+     -
+     -
+     -
+     - 2,762.7
+     - 52.9%
+   * - global route
+     - +10.5
+     - +431.1
+     - +69.0
+     -
+     - 1
+     -
+     - 2,854.6
+     - 53.5%
+   * - detailed route
+     - +4.0
+     - +458.3
+     - +69.4
+     - +9.4
+     -
+     - 0
+     - 2,854.6
+     - 53.5%
+   * - ECO (3 nets) and final
+     - +12.5
+     - +458.3
+     - +69.4
+     - +9.4
+     -
+     - 0
+     - 2,854.6
+     - 53.5%
+
+Global routing again ended one track short on one M5 edge, and the detailed
+router finished with no marker.
