@@ -2,16 +2,22 @@ Kabru-CDR integration notes
 ===========================
 
 Kabru-CDR goes into the chip as one hard block, ``kabru_cdr``, of
-584.064 x 101.520 um. It holds eight copies of the lane partition
-``cdr_lane`` (73.008 x 73.440 um) abutted in one row on its south edge, lane
+580.608 x 101.520 um. It holds eight copies of the lane partition
+``cdr_lane`` (72.576 x 73.440 um) abutted in one row on its south edge, lane
 i above AFE slice i, and eight ``fakeram_256x64`` SRAMs in a strip above
 them. These notes give what the chip team needs to place, clock, feed and
 test it. Ports, registers and behaviour are specified in *Kabru-CDR
 interface*, and the budgets are derived in *Kabru-CDR design plan*.
 
-The figures here come from the third-pass layouts (RTL bcb045e), which
-release 1.0 (commit 39a609a) rebuilt unchanged, and from runs on their
-final databases, in which every check passed:
+Release 1.1 (commit c789d4e) gated the lane's clocks for power, which
+made the lane 0.432 um narrower and the block 3.456 um narrower. The
+outlines above and the hand-off SDCs below are release 1.1's. The pin
+positions, clock arrivals and slacks in the sections that follow are
+release 1.0's and shift with the outline; the pin order file and the timing
+views of release 1.1's hand-off set give the current ones. Those release
+1.0 figures come from the third-pass layouts (RTL bcb045e), which release
+1.0 (commit 39a609a) rebuilt unchanged, and from runs on their final
+databases, in which every check passed:
 
 - partial sign-off, ``--only`` slack, clocks, electrical, sdc, constrained
   and exceptions at both levels, and ir at the top, on the third-pass
@@ -97,9 +103,10 @@ credits clock reconvergence pessimism between a ``-reference_pin`` and the
 capturing register (27 ps on the top's ``s_axi_wdata`` hold paths). It also
 takes the kit's clock gates, held open by ``scan_en`` in shift mode, through
 their conditional falling arc alone and leaves the registers behind them
-untimed. On the release 1.1 databases its worst hold slacks at the top lie
-up to 7.4 ps above the flow's (shift mode, SS), and its other worst slacks
-within 1.3 ps.
+untimed. On the release 1.1 databases its worst slacks at the lane lie
+within 0.13 ps of the flow's, and at the top its worst hold slacks in shift
+mode lie 14.4 ps (SS) and 6.3 ps (TT) above the flow's, the others within
+1.5 ps.
 ``make test-handoff-sdc`` shows the test failing on a core-side budget 1 ps
 off and on a helper sourced again.
 

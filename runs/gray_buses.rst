@@ -1,7 +1,7 @@
 Gray buses
 ==========
 
-Written by ``scripts/gray_buses.py`` from the routed databases of commit ``7884336``
+Written by ``scripts/gray_buses.py`` from the routed databases of commit ``c789d4e``
 (source tree clean).
 
 Every register of several bits that crosses between clocks through two-flop
@@ -250,9 +250,9 @@ Inputs
    * - ``build/cdr_lane/final/cdr_lane.spef``
      - ``caedd926279f47083063d501f816760a90e3661baba3030f27529fee898bfb6b``
    * - ``build/kabru_cdr/final/kabru_cdr.v``
-     - ``25cd3a36e32ae464a94504ab6c0612279e31bbbe5ebb1d81ece72e5cbf203ac1``
+     - ``468c6a516b7e118393bf20bf1a48d6d76b8d588be456041d46c6369cbf49880e``
    * - ``build/kabru_cdr/final/kabru_cdr.spef``
-     - ``16797af5225af51ed46ed6338a3954bacf7c3e32d067c548182ff17a078cf2df``
+     - ``634578ee4e446907f169559942ccf4449a28d92c0b8b0728f669cf4ecd4bc66e``
 
 Result
 ------

@@ -11,125 +11,156 @@ in an SRAM and carries the AXI4-Lite configuration port. The lane
 
 <img src="runs/kabru_cdr_final.png" width="480" alt="kabru_cdr after routing: eight lanes in a row on the south edge, the R90 SRAMs in the strip above them">
 
-**Release 1.0 is commit 39a609a.** `make signoff SIGNOFF_FLAGS=--release`
-on a fresh clone of it gave SIGNOFF PASS with `--release` at both levels,
-goals and record included, and every own check passed
-(`runs/release_1_0.rst`).
+**Release 1.1 is not signed off yet.** Its candidate, commit c789d4e,
+cuts the lane's power on the workload from 8.60 to 7.64 mW with clock gates
+on register groups that load on an enable, writes hand-off SDCs that stand
+alone, and checks every DRC window of the lane. `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of it gave SIGNOFF PASS with
+`--release` for the lane, power goal and record included. The top passed
+every check but one, clocks: 16 clock pins of one leaf net in lane 5's
+histogram engine see 68.98 ps of slew at TT against 60, since the clock
+roots moved to an M5 strap late in the run's preparation
+(`runs/release_1_1.rst`, `signoff/pending`). **Release 1.0 is commit
+39a609a** (`runs/release_1_0.rst`), signed off at both levels, and still
+builds from its commit.
 
 ## Targets and results
 
-The figures come from the release run: `make signoff SIGNOFF_FLAGS=--release`
-on a fresh clone of 39a609a into an empty build folder (21 December 2026,
-1 h 29 min, with the further DRC draws beside it). It rebuilt both levels from the
-frozen RTL (bcb045e) to GDS, ran the whole sign-off of each level with
-`--release`, and beside them the own checks, the Gray-bus report, the
-workload on the final netlists and the hand-off set. "Whole run" is that
-level's whole sign-off; its figures lie within 2% of `runs/signoff.csv`,
-which the record check compares. "Own check" is `make checks` in the same
-run.
+Each release's figures come from its release run, `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of its commit into an empty build
+folder: release 1.0 at 39a609a and the release 1.1 candidate at c789d4e,
+both on 21 December 2026. "Whole run" is that level's whole sign-off, whose
+figures the record check holds within 2% of `runs/signoff.csv` (renewed for
+release 1.1 by a `--record` run at 7884336 and, for the top's layout
+figures, at c789d4e). "Own check" is `make checks` in the same run.
 
-| target | limit | lane `cdr_lane` | top `kabru_cdr` | run |
-|---|---|---|---|---|
-| setup WNS at SS | >= 0 | +37.3 ps (AFE output) | +42.9 ps (AFE output through the lane) | whole run |
-| hold WNS, SS and FF, func and shift | >= 0 | +8.1 ps | +12.1 ps | whole run |
-| static IR drop | 0.75% lane, 1.75% top | 0.23% | 1.32% (lanes at their own power) | whole run |
-| clock slew at TT | <= 60 ps | 28.2 ps | 35.2 ps | whole run |
-| power on the workload at TT | | 8.60 mW | 98.4 mW (lanes and SRAMs included) | whole run |
-| die, goal at RTL freeze | <= 5,600 / 61,300 um2 | 73.008 x 73.440 um, 5,361.7 um2 | 584.064 x 101.520 um, 59,294.2 um2 (5.75:1) | whole run |
-| DRC, windows of the die checked | no marker | 57 of 64 in three draws, clean | 222 of 649 in three draws, clean | whole run and `--only drc --seed 2, 3` |
-| flat setup / hold across the hierarchy, SS and FF | >= 0 | both levels flat: setup +36.2 ps (core_clk), hold +6.9 ps (shift, FF) | | own check |
-| core_clk insertion through the hierarchy | <= 595 ps | | 445.8 ps, skew 56.4 ps | own check |
-| cfg_clk insertion from the core_clk port | <= 420 ps | | 345.1 ps | own check |
-| rx_clk skew per partition | <= 80 ps | 42.3 ps | | own check |
-| Gray pointer delay / spread, SS and FF | < 889 / 100 ps | 197.0 / 37.5 ps (SS), both pointers of every lane | | own check, `runs/gray_buses.rst` |
-| utilization as the plan defines it | 58% lane, 52% top | 57.45% | 51.22% | own check |
-| SLVT share of cells | <= 28% | 4.85% | 10.35% (5.48% over the block) | own check |
-| cells after synthesis | size estimate corrected in `doc/plan.rst` | 14,577 (DFE_TAPS 8) | 13,150 and 8 SRAMs | whole run |
-| words per rx_clk cycle, lowest lane | >= 1.0 | 1.000 | 1.000 | whole run (bench workload) |
-| deskew and buffers on the final netlists | every lane | all eight lanes: frames released together with the strobe's index, no overflow, missed frame or underflow, lowest 0.99972 words per rx cycle | | `runs/final_netlist_workload.rst` |
-| coverage, lines / branches | >= 90% | 99.7% / 98.3% | 99.6% / 98.8% | whole run |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95% | 100% / 95% | whole run |
-| scan shift through every chain, inputs toggling | every bit | 8 chains, 41,299 flops, 55 inputs toggled | | own check |
-| four-state outputs after reset | none unknown | none of 16 | none of 58 | own check |
+| target | limit | lane 1.0 | lane 1.1 | top 1.0 | top 1.1 | run |
+|---|---|---|---|---|---|---|
+| power on the workload at TT | goal 7.75 lane, 92.0 top (1.1) | 8.60 mW | 7.64 mW | 98.4 mW | 90.8 mW | whole run |
+| setup WNS at SS | >= 0 | +37.3 ps | +23.9 ps | +42.9 ps | +8.1 ps | whole run |
+| hold WNS, SS and FF, func and shift | >= 0 | +8.1 ps | +8.2 ps | +12.1 ps | +10.4 ps | whole run |
+| static IR drop | 0.75% lane, 1.75% top | 0.23% | 0.18% | 1.32% | 1.14% | whole run |
+| clock slew at TT | <= 60 ps | 28.2 ps | 27.1 ps | 35.2 ps | **68.98 ps, fails** (16 pins of one leaf net) | whole run |
+| die, goal at RTL freeze | <= 5,600 / 61,300 um2 | 5,361.7 um2 | 72.576 x 73.440 um, 5,330.0 um2 | 59,294.2 um2 | 580.608 x 101.520 um, 58,943.3 um2 (5.72:1) | whole run |
+| DRC, windows checked | no marker | 57 of 64, clean | 64 of 64 in 6 draws, clean | 222 of 649, clean | 323 of 649 in 6 draws, clean | whole run and `--only drc --seed N` |
+| flat setup / hold across the hierarchy, SS and FF | >= 0 | +36.2 / +6.9 ps | +3.9 / +8.2 ps | | | own check |
+| core_clk insertion / skew through the hierarchy | <= 595 / 100 ps | | | 445.8 / 56.4 ps | 483.5 / 68.1 ps | own check |
+| cfg_clk insertion from the core_clk port | <= 420 ps | | | 345.1 ps | 325.8 ps | own check |
+| rx_clk skew per partition | <= 80 ps | 42.3 ps | 42.9 ps | | | own check |
+| Gray pointer delay / spread, SS | < 889 / 100 ps | 197.0 / 37.5 ps | 179.2 / 29.3 ps | | | own check, `runs/gray_buses.rst` |
+| utilization as the plan defines it | 58% lane, 52% top | 57.45% | 58.25% | 51.22% | 51.97% | own check |
+| SLVT share of cells | <= 28% | 4.85% | 5.34% | 10.35% | 6.62% | own check |
+| words per rx_clk cycle, lowest lane | >= 1.0 | 1.000 | 1.000 | 1.000 | 1.000 | whole run (bench workload) |
+| deskew and buffers on the final netlists | every lane | all eight lanes pass | all eight lanes pass | | | `runs/final_netlist_workload.rst` |
+| coverage, lines / branches | >= 90% | 99.7 / 98.3% | 99.7 / 96.9% | 99.6 / 98.8% | 99.6 / 97.9% | whole run |
+| mutants caught, all / control | 85% / 70% | 96.7 / 95% | 93.3 / 95% | 100 / 95% | 96.7 / 100% | whole run |
+| scan shift through every chain, inputs toggling | every bit | 8 chains, 41,299 flops | 8 chains, 41,339 flops | | | own check |
+| four-state outputs after reset | none unknown | none of 16 | none of 16 | none of 58 | none of 58 | own check |
+| hand-off SDCs stand alone | same worst slacks within 0.5 ps | copies of `constraints/` | 0.00 ps at every mode and corner | copies | 0.00 ps | `make handoff` |
 
-Per-stage figures are in `runs/runs.rst`, and each run that decided
-something has a record beside it. The release run's is
-`runs/release_1_0.rst`; it reproduced the third-pass `make signoff` run
-(`runs/third_pass_signoff.rst`) figure for figure.
+The lane's power by group, the attempts and what each change gained are in
+`runs/lane_power.rst`. Per-stage figures are in `runs/runs.rst`, and each
+run that decided something has a record beside it.
 
 ## Size
 
 The plan's first estimates, 24,000 cells a lane and 205,000 for the block,
-were made before the RTL. The counts of release 1.0 (`make placed-cells` on
-its final databases, and synthesis at `DFE_TAPS` 8, the largest allowed):
+were made before the RTL. The counts of release 1.1 (`make placed-cells` on
+the final databases of the record run, and synthesis at `DFE_TAPS` 8, the
+largest allowed):
 
 | level | synthesized cells | flops | placed standard cells | with taps, tie cells and fill |
 |---|---|---|---|---|
-| `cdr_lane`, one of 8 | 14,577 | 4,669 | 16,277 | 94,248 |
-| `kabru_cdr`, own cells | 13,150 | 4,161 | 16,861 | 221,366 |
-| block, 8 lanes and the top | 129,766 | 41,513 | 147,077 | 975,350 |
+| `cdr_lane`, one of 8 | 14,316 | 4,674 | 16,466 | 92,828 |
+| `kabru_cdr`, own cells | 13,150 | 4,161 | 17,514 | 221,225 |
+| block, 8 lanes and the top | 127,678 | 41,553 | 149,242 | 963,849 |
 
-The block synthesizes to 63% of the estimate, all of the difference in the
-lanes. A lane has the flops that the estimate assumed (4,669 against about
+The block synthesizes to 62% of the estimate, all of the difference in the
+lanes. A lane has the flops that the estimate assumed (4,674 against about
 4,500) but about half the combinational cells it left for them. No logic
-was added and no function was cut (`doc/plan.rst`, Size).
+was added and no function was cut (`doc/plan.rst`, Size). Release 1.0 had
+14,577 synthesized cells a lane and 129,766 in the block.
 
 ## Status
 
-RTL freeze is declared at bcb045e, and no RTL has changed since.
+RTL freeze was declared at bcb045e for release 1.0. Release 1.1 changes the
+lane's RTL for power alone: clock gates on register groups that load on an
+enable, each with a row in `doc/design_review.rst` (P1 to P5). The
+testbench and reference model are locked as they stood for release 1.0.
 
 Closed:
 
 - Specification, reference model, full-size RTL of both levels, the
   top-level testbench with its eleven runs, constraints by level and mode.
 - Both levels signed off with `--release` from one `make signoff` on a
-  fresh clone, and every own check passes.
-- In shift mode every functional pin is a static pin, since `scan_en`
-  holds every scan flop on its scan input. The lane's AFE inputs lost their
-  1,016 shift-mode hold buffers, and their setup at SS went from +9.2 to
-  +293.8 ps (`runs/shift_static_pins.rst`, design review L1). The scan
-  shift simulation toggles every functional input on every shift cycle.
-- The outlines were derived again from the measured growth, inside the
-  locked outline goals.
-- Directed tests for the surviving mutants of the second pass (settle
-  floor, write while full, slot load, reset synchronizer set, sequencer
-  resume).
+  fresh clone, and every own check passes, for release 1.0. For the
+  release 1.1 candidate the lane is signed off with `--release`, and every
+  own check, the Gray-bus report, the final-netlist workload and the
+  hand-off set passed.
+- Lane power under its goal: 7.64 mW against 7.75 (release 1.0: 8.60), and
+  the block 90.8 mW against 92.0 (98.4), both goals judged by sign-off.
+  Both levels are proved equal to their RTL (`runs/lane_power.rst`).
+- Hand-off SDCs that source nothing: written from the final database with
+  every budget against a named register clock pin, and tested in a clean
+  timing session against the flow's own (`doc/integration.rst`).
+- DRC over the whole lane: six draws on the release 1.1 databases covered
+  all 64 windows, clean. The top: six draws (the release run's and seeds 2 to 6) covered 323 of the 649 windows, clean; the eight draws asked for were not reached, since the top's database changed twice in the last three hours of the session.
+- In shift mode every functional pin is a static pin (`runs/shift_static_pins.rst`,
+  design review L1). The scan shift simulation toggles every functional
+  input on every shift cycle.
 - The Gray-bus report and the workload on the final netlists, both written
   by the release run; the corrected size in `doc/plan.rst`; the
-  integration notes `doc/integration.rst`; the hand-off set with databases
-  and manifests (`make handoff`, listed in `runs/release_1_0.rst`).
-- DRC draws: on the release databases the deck ran with two further
-  seeds at each level. The lane's three draws covered 57 of its 64
-  windows and the top's 222 of its 649, all clean.
+  integration notes `doc/integration.rst`; the hand-off set with databases,
+  SDCs and manifests (`make handoff`).
 
-Open (`signoff/pending` is empty, since no sign-off item fails):
+Open:
 
-- Surviving mutants, each with its argument in `runs/release_1_0.rst`:
-  lane 9 (deskew `accept` stuck at 1, which no input at the top's ports
-  can show) and lane 93 (a clock-gate enable stuck at 1, whose extra edges
-  load only values overwritten before use); top 100 (a histogram engine's
-  `push` stuck at 1 in the logic of `last_frame` in lane 3's engine). Top
-  100 is caught since 5293b3f, bench changes after the release: the hist
-  run reads `HIST_FRAME` of every lane while a clear holds a new frame's
-  update. CI on a fresh clone of 5293b3f caught 30 of 30 and 20 of 20 of
-  the top's mutants.
+- The top's clock slew at TT: 68.98 ps against 60 on 16 pins of the leaf
+  net `clknet_0__05371_` (lane 5's histogram engine, entry 0), since the
+  clock roots moved to an M5 strap (bd35674). The release run at c789d4e
+  found it; an `--only slack,electrical,clocks` run before it had shown it
+  too, and it was read for its slack line alone. It stands in
+  `signoff/pending`, and release 1.1 is not signed off until a release run
+  passes.
+- DRC at the top: six draws, 323 of the 649 windows, not the eight asked
+  for.
+- `doc/integration.rst`: the outlines and hand-off SDCs are release 1.1's,
+  the pin positions, clock arrivals and slacks in its later sections still
+  release 1.0's.
+
+- Surviving mutants of release 1.1, each above the bars: lane 3 (`hit_sum`
+  bit 14 of level 1 stuck at 0, on RTL changed in 1.1; the bench's periods
+  are at most 96 words, 3,072 samples, so no period's hit count reaches
+  16,384), lane 9 (deskew `accept` stuck at 1, which no input at the top's
+  ports can show) and lane 93 (a clock-gate enable stuck at 1, whose extra
+  edges load only values overwritten before use), with the arguments of 9
+  and 93 in `runs/release_1_0.rst`. Top 3 (lane 0's `kp_field` bit 3 stuck
+  at 1, on RTL changed in 1.1; the bench writes `CDR_CFG` on lanes 1 and 2
+  only, and lane 0 keeps the reset KP of 12, whose bit 3 is set). The
+  testbench is locked for release 1.1, so none got a new test.
+- The placed-database power estimate (`make power-placed-lane`) has no
+  clock tree, and its clock slews move the flops' power from build to build;
+  it did not rank the three attempts as the routed figure did
+  (`runs/lane_power.rst`).
 - The bench cannot check on every core cycle that all lanes present the
   same frame word: signoff's design check refuses a bench that reaches
   inside the design, and the top's ports show the release per frame (the
   `FRAME` register) and `mc_lane_status` per cycle. The workload checks
   the frame index and release cycle of every lane against every strobe.
-- CI took 19 min 41 s (1,178 s of steps, 20 passed) on a fresh clone of
-  5293b3f with an empty HOME and the machine otherwise idle, against the
-  20-minute aim. The bench models spend most of it in the compiler; a bench
-  that keeps its loops rolled built in under 2 minutes in a trial, which is
-  not committed.
+- CI time: a fresh clone of db29765 with an empty HOME passed all 20
+  steps in 44 min, run under `nice` beside the release run and three DRC
+  draws; the last run on an idle machine (5293b3f) took 19 min 41 s.
 - Counted from every register of the block rather than the top's own,
-  flat timing shows `scan_out[4]` 4.4 ps short of output hold at FF
-  (`runs/shift_static_pins.rst`). The hand-off view counts from the top's
-  own registers, as `doc/integration.rst` explains.
+  flat timing showed `scan_out[4]` 4.4 ps short of output hold at FF in
+  release 1.0 (`runs/shift_static_pins.rst`); not measured again for 1.1.
+  The hand-off view counts from the top's own registers, as
+  `doc/integration.rst` explains.
+- OpenSTA reads the hand-off SDCs without a message, but its slacks differ
+  from the flow's timer (clock reconvergence credit at `-reference_pin`,
+  and the kit's clock gates held open in shift mode), as
+  `doc/integration.rst` lists.
 - The SRAM has a typical view only, so paths through it and its power are
-  estimates. The hand-off SDCs source the sign-off command's helper
-  (`/opt/signoff/sdc.tcl`), which the chip team needs too.
+  estimates.
 - 160 scan flops with their scan input tied to D sit off the chains and
   capture functional data while shifting; no chain bit depends on them.
 
@@ -148,7 +179,9 @@ step and its version) and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make checks` | the own checks on the final databases |
 | `make gray-report`, `make final-workload` | the Gray-bus report and the workload on the final netlists, each written into `runs/` |
 | `make placed-cells` | the size table of `doc/plan.rst` from the final databases |
-| `make handoff` | each level's hand-off set in `build/handoff/`: database and DEF, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin order and a manifest with sizes and checksums |
+| `make handoff` | each level's hand-off set in `build/handoff/`: database and DEF, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode that stands alone (tested against the flow's timing first), pin order and a manifest with sizes and checksums |
+| `make drc-coverage` | the DRC windows that the whole run and further `--only drc --seed N` draws covered, with every draw's markers |
+| `make power-placed-lane` | the lane's power on the workload from its placed database (`POWER_STAGE=final` for the final one) |
 | `make signoff` | outside CI: rebuilds both levels, then runs each level's whole sign-off with `--record` (or `SIGNOFF_FLAGS=--release`) beside the own checks, the two reports and the hand-off set |
 
 CI runs `.ci/run`, which installs what the build needs and calls `make ci`.
