@@ -74,6 +74,13 @@ set sram_clock_lead 80                       ;# SRAM clock ahead of its register
 set scan_delay_cell BUFx4_ASAP7_75t_R       ;# delays scan_clk into the partitions
 set scan_delay_step 15
 set cfg_shift_lead 100                      ;# cfg_clk registers at most this far ahead of the mean in shift mode
+# Clock slew at the registers is held to 60 ps at the typical corner, and the
+# flow reads the slow corner, which is slower still. The ECO stage splits a
+# leaf net that gives a register more than the ECO limit at the slow corner;
+# the 10 ps between the two cover what sign-off's extraction may add (on the
+# release 1.1 candidate it read 73.0 ps where the flow read 75.6).
+set clock_slew_limit 60
+set clock_slew_eco_limit 50
 
 # REPAIR
 # The SRAM inputs need 50 ps of hold, which the SRAM's view gives. Hold
