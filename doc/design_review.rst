@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and reported faults they could show. A second pass over the plan
+The plan was reviewed before design work in separate passes that had no
+part in writing it and were given only the requirements and the plan. Each
+pass worked concrete cases through it and reported the faults it could show. A second pass over the plan
 added cases C1 to C5, and findings of the layout runs after RTL freeze are
 entered as L1 onward. The clock gates added for release 1.1, whose reason
 is the power check's per-instance table, are entered as P1 onward, each with
@@ -238,6 +238,20 @@ covers it. Bench runs are named by their plusargs.
        supply strap that reaches their row.
      - ``make checks`` (``check-power-sources``), sign-off's IR check in the
        release run
+   * - L3
+     - With the clock roots at the strap, the tree builder gave the 40
+       registers behind lane 5's histogram entry 0 gate one BUFx16f and
+       73 um of leaf wire, largely on M2 and M3 (4.2 kOhm). Sign-off read
+       68.98 ps of clock slew at TT on 16 of them, against 60; no flow
+       stage looked at clock slew.
+     - medium
+     - The top's ECO stage reads every register's clock slew at SS in both
+       modes and splits a leaf net over 50 ps between its driver and a copy
+       of it, each amid its half of the registers; any register over 60 ps
+       after the round stops the stage. The split net gave 29.2 ps at TT.
+     - sign-off's clocks check in the release run; the stage's own check,
+       seen to fail (75.6 ps) on the routed database with the split held
+       off
    * - P1
      - Lane registers: the request, settings, response and ``FRAME_WORDS``
        flops move behind clock gates. A settings field that must take its

@@ -630,3 +630,49 @@ setup slack. The stages up to placement are those of the table above.
 
 Global routing again ended one track short on one M5 edge, and the detailed
 router finished with no marker.
+
+Top ``kabru_cdr``, release 1.1 (clock slew ECO, 402dc71)
+--------------------------------------------------------
+
+The release run at c789d4e failed sign-off's clock slew at TT on one leaf
+net (*Release 1.1*). The ECO stage now splits a leaf net whose registers
+see more than 50 ps of clock slew at SS. The stages up to detailed routing
+are those of the table above, unchanged; the ECO split
+``clknet_0__05371_`` (20 registers stay, 20 go to ``clknet_slew_0``),
+repaired setup to 8 ps, and routed the wires of 5 nets again. The lane was
+rebuilt too, with the same final DEF as the candidate's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS (ps)
+     - cfg_clk WNS (ps)
+     - rx_clk WNS (ps)
+     - hold WNS (ps)
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - detailed route
+     - +4.0
+     - +458.3
+     - +69.4
+     - +9.4
+     - 0
+     - 2,854.6
+     - 53.5%
+   * - ECO (clock split, 5 nets) and final
+     - +14.5
+     - +458.3
+     - +69.4
+     - +9.4
+     - 0
+     - 2,854.9
+     - 53.5%
+
+Sign-off on this layout, ``--only slack,electrical,clocks``: setup
++8.3 ps, hold +10.4 ps, clock slew at TT 29.2 ps with no pin over 60 (was
+68.98 ps on 16 pins). ``--only ir``: 0.61% on VDD and on VSS. With the
+split held off (the ECO limit raised to 1,000 ps in a scratch copy of the
+stage), the stage's own check stopped it: ``clock net clknet_0__05371_
+gives a register 75.6 ps of slew at the slow corner (limit 60)``.
