@@ -2,13 +2,13 @@ Workload on the final netlists
 ==============================
 
 Written by ``scripts/final_workload.py`` from a run of the bench's ``workload`` test
-on the final netlists of commit ``c789d4e`` (source tree clean).
+on the final netlists of commit ``ba7ebc5`` (source tree clean).
 
 The top's routed netlist ran with the lane's routed netlist under all eight
 instances, on the kit's cell models without delays, each lane on its own
 rx_clk with its own offset and phase. The design started from a random
 two-state state (seed 1).
-The simulator took 9 min 4 s and exited with 0.
+The simulator took 7 min 6 s and exited with 0.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ The simulator took 9 min 4 s and exited with 0.
    * - ``build/cdr_lane/final/cdr_lane.v``
      - ``40dcbecb9a815c14361f80621e4ec9a5a354453e8d4ca3ba6eaf69e599084e36``
    * - ``build/kabru_cdr/final/kabru_cdr.v``
-     - ``468c6a516b7e118393bf20bf1a48d6d76b8d588be456041d46c6369cbf49880e``
+     - ``71ee06894469a7949ec53a6e54c6fb49a5dc090eefccb9e1c85cf67aca706c46``
 
 Per lane
 --------

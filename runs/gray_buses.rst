@@ -1,7 +1,7 @@
 Gray buses
 ==========
 
-Written by ``scripts/gray_buses.py`` from the routed databases of commit ``c789d4e``
+Written by ``scripts/gray_buses.py`` from the routed databases of commit ``ba7ebc5``
 (source tree clean).
 
 Every register of several bits that crosses between clocks through two-flop
@@ -250,9 +250,9 @@ Inputs
    * - ``build/cdr_lane/final/cdr_lane.spef``
      - ``caedd926279f47083063d501f816760a90e3661baba3030f27529fee898bfb6b``
    * - ``build/kabru_cdr/final/kabru_cdr.v``
-     - ``468c6a516b7e118393bf20bf1a48d6d76b8d588be456041d46c6369cbf49880e``
+     - ``71ee06894469a7949ec53a6e54c6fb49a5dc090eefccb9e1c85cf67aca706c46``
    * - ``build/kabru_cdr/final/kabru_cdr.spef``
-     - ``634578ee4e446907f169559942ccf4449a28d92c0b8b0728f669cf4ecd4bc66e``
+     - ``aa33d50b3efa1e2bd0221361004faac795914e6d5f5ae68c56f157653a1560a6``
 
 Result
 ------
