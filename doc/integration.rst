@@ -9,22 +9,19 @@ them. These notes give what the chip team needs to place, clock, feed and
 test it. Ports, registers and behaviour are specified in *Kabru-CDR
 interface*, and the budgets are derived in *Kabru-CDR design plan*.
 
-Release 1.1 (commit c789d4e) gated the lane's clocks for power, which
-made the lane 0.432 um narrower and the block 3.456 um narrower. The
-outlines above and the hand-off SDCs below are release 1.1's. The pin
-positions, clock arrivals and slacks in the sections that follow are
-release 1.0's and shift with the outline; the pin order file and the timing
-views of release 1.1's hand-off set give the current ones. Those release
-1.0 figures come from the third-pass layouts (RTL bcb045e), which release
-1.0 (commit 39a609a) rebuilt unchanged, and from runs on their final
-databases, in which every check passed:
+Release 1.1 (commit ba7ebc5) gated the lane's clocks for power, which
+made the lane 0.432 um narrower and the block 3.456 um narrower, and its
+top ECO splits a clock leaf net whose registers saw too much slew. The
+outlines, pin positions, clock arrivals, slacks and supply figures in these
+notes are release 1.1's. They come from the release run of that commit on a
+fresh clone (*Release 1.1* in ``runs/``), in which every check passed:
 
-- partial sign-off, ``--only`` slack, clocks, electrical, sdc, constrained
-  and exceptions at both levels, and ir at the top, on the third-pass
-  databases
+- the whole sign-off of both levels with ``--release``
 - own checks, ``make checks``, the scan shift simulation among them
-- the whole sign-off of both levels with ``--release`` in the release run
-  (*Release 1.0* in ``runs/``), whose hand-off set is described below
+- the hand-off set of the same run, described below
+
+A figure from an earlier run names that run. Release 1.0 (commit 39a609a)
+has its figures in its own release run record (*Release 1.0* in ``runs/``).
 
 Hand-off set
 ------------
@@ -86,8 +83,8 @@ holds. Every object list is expanded, each such budget carries
 driving cells name no library. The pins are listed in
 ``build/handoff-sdc/LEVEL.write.log``. Sign-off picks its pin afresh at each
 corner with the parasitics read, so its port slacks can differ from the
-hand-off SDC's by a few ps (the lane's core-side pin lies 1.6 ps from the
-mean at SS).
+hand-off SDC's by several ps (at the top in the release run, +8.3 ps of
+setup at SS in sign-off against +14.5 ps in the flow's session).
 
 ``make handoff`` tests the hand-off SDCs before it writes a level's
 manifest. A clean session of the flow's own timer reads each one with only
@@ -100,13 +97,13 @@ time as with the sign-off constraints. OpenSTA must read every file without
 a message too, and its worst slacks are listed beside the others. They
 differ in two ways, which a chip team timing in OpenSTA will see. OpenSTA
 credits clock reconvergence pessimism between a ``-reference_pin`` and the
-capturing register (27 ps on the top's ``s_axi_wdata`` hold paths). It also
-takes the kit's clock gates, held open by ``scan_en`` in shift mode, through
-their conditional falling arc alone and leaves the registers behind them
-untimed. On the release 1.1 databases its worst slacks at the lane lie
-within 0.13 ps of the flow's, and at the top its worst hold slacks in shift
-mode lie 14.4 ps (SS) and 6.3 ps (TT) above the flow's, the others within
-1.5 ps.
+capturing register (18.5 ps at FF to 37.5 ps at SS on the top's
+``s_axi_wdata`` hold paths, in a query on release 1.1's hand-off set). It also takes the kit's clock gates, held open
+by ``scan_en`` in shift mode, through their conditional falling arc alone
+and leaves the registers behind them untimed. On the release 1.1
+databases its worst slacks at the lane lie within 0.13 ps of the flow's,
+and at the top its worst hold slacks in shift mode lie 14.4 ps (SS) and
+6.3 ps (TT) above the flow's, the others within 1.5 ps.
 ``make test-handoff-sdc`` shows the test failing on a core-side budget 1 ps
 off and on a helper sourced again.
 
@@ -149,7 +146,7 @@ Pins
 All signal pins of both levels are on M5 at the die's edge.
 
 The 1,792 pins of the south edge are the AFE ports. Those of lane i lie
-between x = 3.804 + 73.008 i and 69.564 + 73.008 i um, each directly below
+between x = 3.708 + 72.576 i and 69.228 + 72.576 i um, each directly below
 the partition pin that it meets. The partition row stands 0.540 um above the
 edge, and each port is a 0.24 um M5 shape joined to its partition pin by a
 separate 0.30 um wire, with no top cell between. Within each lane, from west
@@ -166,7 +163,7 @@ to east:
      - 0.240 um
    * - ``rx_clk<i>``, ``rx_rst_n<i>``
      - 2
-     - at 36.300 and 36.684 um, plus 73.008 i
+     - at 36.108 and 36.492 um, plus 72.576 i
    * - ``afe<i>_pi_code``, ``afe<i>_dfe``, ``afe<i>_ctle``,
        ``afe<i>_thresh``, ``afe<i>_elevel``, ``afe<i>_mon_offset``
      - 94 outputs
@@ -174,9 +171,9 @@ to east:
 
 The other 147 ports (AXI, ``core_clk``, ``cfg_phase``, ``mc_*``, the
 resets, scan and test) lie in the middle 120 um of the north edge, between
-x = 232.0 and 352.0 um. The pin placer ordered them, so buses
+x = 230.3 and 350.3 um. The pin placer ordered them, so buses
 interleave. ``pins.txt`` gives the positions (``core_clk`` is at x =
-234.108 um).
+231.708 um).
 
 Clocks
 ------
@@ -191,26 +188,26 @@ Clocks
    * - ``core_clk``
      - 888.9 ps
      - chip PLL, with its tree balanced to our mean arrival (below)
-     - 389.4 to 445.8 ps from the port to the registers through the
-       hierarchy (limit 595), skew 56.4 ps (limit 100), own checks
+     - 415.3 to 483.5 ps from the port to the registers through the
+       hierarchy (limit 595), skew 68.2 ps (limit 100), own checks
    * - ``rx_clk<i>``
      - 994 ps at the fastest
      - lane i's AFE, 1.0 GHz up to +0.6% with spread spectrum, asynchronous
        to all other clocks. The AFE budgets count from its edge at the pin,
        so nothing needs balancing against it.
-     - 115.4 to 157.6 ps from the pin to the lane's registers, skew
-       42.3 ps (limit 80), own checks
+     - 112.4 to 155.3 ps from the pin to the lane's registers, skew
+       42.9 ps (limit 80), own checks
    * - ``scan_clk``
      - 5 ns
      - tester, shift mode only. In functional mode ``test_mode`` is 0 and
        scan_clk may stand still.
-     - mean arrival at the top's port registers 482.1 ps, partial
+     - mean arrival at the top's port registers 480.8 ps, whole
        sign-off
 
 The AXI, ``cfg_phase`` and ``mc_*`` budgets count from the mean clock
 arrival at our port registers, not from the pin, so the chip's registers on
 the other side of these ports must be clocked at about the same time.
-The partial sign-off gives these means:
+The whole sign-off gives these means:
 
 .. list-table::
    :header-rows: 1
@@ -220,17 +217,17 @@ The partial sign-off gives these means:
      - TT
      - FF
    * - ``core_clk``, func
-     - 425.4 ps
-     - 312.2 ps
-     - 249.8 ps
+     - 440.1 ps
+     - 322.4 ps
+     - 257.3 ps
    * - ``cfg_clk``, func
-     - 341.5 ps
-     - 241.0 ps
-     - 185.1 ps
+     - 324.5 ps
+     - 227.9 ps
+     - 173.9 ps
    * - ``scan_clk``, shift
-     - 482.1 ps
-     - 346.4 ps
-     - 270.9 ps
+     - 480.8 ps
+     - 350.4 ps
+     - 277.3 ps
 
 cfg_clk and cfg_phase
 ~~~~~~~~~~~~~~~~~~~~~
@@ -240,8 +237,8 @@ phase with the chip's divided clock, which must clock the AXI master. The
 chip's clock controller drives ``cfg_phase`` high in each core_clk cycle
 that ends on a rising edge of that clock. An ordinary core_clk register at
 the north edge samples it, and the divider follows that register. The
-divider sits on an early tap of the core_clk tree (69.0 ps at SS) and is
-left out of the core_clk skew figure. cfg_clk reaches its registers 345.1 ps
+divider sits on an early tap of the core_clk tree (71.8 ps at SS) and is
+left out of the core_clk skew figure. cfg_clk reaches its registers 325.8 ps
 after the core_clk port at SS (limit 420, own checks).
 
 Neither divider register is reset, and both align themselves within two
@@ -303,9 +300,9 @@ Functional mode:
      -
      -
 
-In the partial sign-off the closest port path was ``afe0_elevel[5]`` out
-(+42.9 ps setup at SS). Every path from an input had at least +45.8 ps,
-the worst setup slack of any path to a register at SS.
+In the whole sign-off the closest port path was ``mc_frame_strobe`` in
+(+8.3 ps setup at SS), the worst setup slack of any path to a register at
+SS. Every output had at least +69.4 ps (``afe5_dfe[41]``).
 
 In shift mode ``scan_en`` holds every scan flop on its scan input and every
 clock gate open, so no register captures a functional input and nothing
@@ -406,8 +403,8 @@ straps, on M9 above all, and the chip connects to them at the bump sites
 below.
 
 Sign-off feeds the grid on each M9 strap under a bump pad, at the height
-of the pad's row, which gives 44 points for VDD and 45 for VSS. The 30 pads
-of 16 um stand 15 in each row on a 38 um pitch from x = 26.032 um, and VDD
+of the pad's row, which gives 45 points for VDD and 44 for VSS. The 30 pads
+of 16 um stand 15 in each row on a 38 um pitch from x = 24.304 um, and VDD
 and VSS alternate along each row and from row to row:
 
 .. list-table::
@@ -417,11 +414,11 @@ and VSS alternate along each row and from row to row:
      - VDD pad centres
      - VSS pad centres
    * - y = 25.380 um (a quarter of the height)
-     - x = 26.032 + 76 k um, k = 0 to 7
-     - x = 64.032 + 76 k um, k = 0 to 6
+     - x = 24.304 + 76 k um, k = 0 to 7
+     - x = 62.304 + 76 k um, k = 0 to 6
    * - y = 76.140 um (three quarters)
-     - x = 64.032 + 76 k um, k = 0 to 6
-     - x = 26.032 + 76 k um, k = 0 to 7
+     - x = 62.304 + 76 k um, k = 0 to 6
+     - x = 24.304 + 76 k um, k = 0 to 7
 
 The supplies are ideal at those points, so any drop above the bumps is the
 chip's. The static drop budget of 2.5% per rail is shared between the
@@ -437,26 +434,26 @@ levels, because their drops add:
      - run
    * - ``kabru_cdr``, bumps to the lanes' pins
      - 1.75%
-     - 1.14% (7.95 mV, at ``u_lane7``)
-     - 1.32% (9.21 mV, at ``u_lane0``)
+     - 1.02% (7.16 mV, at ``u_lane7``)
+     - 1.14% (7.96 mV, at ``u_lane0``)
      - release run, whole sign-off
    * - ``kabru_cdr``, its own cells and SRAMs only
      -
      - 0.62% (4.31 mV)
      - 0.56% (3.94 mV)
-     - third pass, partial sign-off
+     - third pass (release 1.0), partial sign-off
    * - ``cdr_lane``, its pins to its cells
      - 0.75%
-     - 0.21%
-     - 0.23%
+     - 0.17%
+     - 0.18%
      - release run, whole sign-off
 
 The partial run counted the lanes at no current, so its figure shows the
 top's grid alone. The whole sign-off counts each lane at its own run's
 power.
 
-In the whole sign-off the workload at TT took 98.4 mW. Of these, the eight
-lanes took 68.8 mW (8.60 mW each, from the lane's sign-off), the eight
+In the whole sign-off the workload at TT took 90.8 mW. Of these, the eight
+lanes took 61.1 mW (7.64 mW each, from the lane's sign-off), the eight
 SRAMs 28.0 mW, since each counts at its view's figure plus 3 mW, and the
 top's own cells 1.7 mW.
 
@@ -469,7 +466,7 @@ enable of the clock gates), ``scan_clk``, ``scan_in[7:0]`` and
 ``scan_out[7:0]``.
 
 Chain i enters at ``scan_in[i]`` and runs through lane i: its rx_clk
-segment, a lockup latch, then its core_clk segment, 4,643 flops in all. It
+segment, a lockup latch, then its core_clk segment, 4,648 flops in all. It
 goes on through the top's scan flops in lane i's column of the die, a
 cfg_clk segment and then a core_clk segment with a lockup latch between them
 where both are present, and leaves at ``scan_out[i]`` through a buffer. Each
@@ -485,47 +482,47 @@ each lane's synchronizers stay off the chains.
      - lockup latches
      - inversions
    * - 0
-     - 5,101
+     - 5,115
+     - 1
+     - 5,151
+   * - 1
+     - 5,172
+     - 1
+     - 5,214
+   * - 2
+     - 5,185
+     - 1
+     - 5,225
+   * - 3
+     - 5,287
+     - 2
+     - 5,333
+   * - 4
+     - 5,117
+     - 2
+     - 5,155
+   * - 5
+     - 5,213
      - 1
      - 5,253
-   * - 1
-     - 5,202
-     - 1
-     - 5,360
-   * - 2
-     - 5,175
-     - 1
-     - 5,325
-   * - 3
-     - 5,255
-     - 2
-     - 5,417
-   * - 4
-     - 5,101
-     - 2
-     - 5,251
-   * - 5
-     - 5,208
-     - 1
-     - 5,358
    * - 6
      - 5,146
      - 1
-     - 5,294
+     - 5,186
    * - 7
-     - 5,111
+     - 5,104
      - 1
-     - 5,263
+     - 5,140
 
 A bit leaves inverted where the count of inversions is odd (chains 0, 2, 3,
-4 and 7). The scan shift check (own checks) shifted a random pattern
-through all eight chains of the final netlists, 41,299 flops, with
+4 and 5). The scan shift check (own checks) shifted a random pattern
+through all eight chains of the final netlists, 41,339 flops, with
 ``test_mode`` and ``scan_en`` at 1. Every other input but ``scan_clk`` and
 ``scan_in``, 55 ports of 1,119 bits with the resets, ``core_clk`` and the
 AFE clocks among them, took a fresh random value in each phase of every
 shift cycle, and each compared bit came out after exactly its chain's
-length. The partial sign-off timed shift at all three corners, with the
-worst hold at FF (+8.5 ps in the lane, +12.1 ps at the top).
+length. The whole sign-off timed shift at all three corners, with the
+worst hold at FF (+8.5 ps in the lane, +10.4 ps at the top).
 
 Limitations and open items
 --------------------------
@@ -533,16 +530,15 @@ Limitations and open items
 - Only shift is constrained. No scan capture mode is timed.
 - Flat timing counts the top's port budgets from the top's own registers,
   as the timing view does. Counted from every register of the block,
-  ``scan_out[4]`` would lack 4.4 ps of output hold at FF (one endpoint), so
-  a chip that counts the scan ports from the lanes' registers must allow
-  for it.
+  ``scan_out[4]`` would lack 4.4 ps of output hold at FF (one endpoint, in
+  the record *Static functional pins in shift mode*), so a chip that counts
+  the scan ports from the lanes' registers must allow for it.
 - The SRAM figures are estimates (see *Estimates*), and its GDS is empty.
-- DRC ran on the windows that sign-off draws. Three draws on the release
-  databases covered 57 of the lane's 64 windows and 222 of the top's 649,
-  all clean.
-- The die is 5.75:1 against about 6:1, because the partitions abut and the
+- DRC ran on the windows that sign-off draws. In the release run they
+  covered 36 of the lane's 64 windows and 130 of the top's 649, all clean.
+- The die is 5.72:1 against about 6:1, because the partitions abut and the
   channel follows from the top's 52% utilization.
-- In the release run, 29 of 30 mutants (19 of 20 in control logic) were
-  caught at the lane and 30 of 30 (19 of 20) at the top. The survivors and
-  why they stand are in the record *Release 1.0*. The top's survivor is
-  caught by bench checks added after the release.
+- In the release run, 28 of 30 mutants (19 of 20 in control logic) were
+  caught at the lane and 29 of 30 (20 of 20) at the top. The survivors and
+  why they stand are in the record *Lane power, release 1.1*. The
+  testbench is locked for release 1.1, so none of them has a new test.
