@@ -534,8 +534,9 @@ Limitations and open items
   the record *Static functional pins in shift mode*), so a chip that counts
   the scan ports from the lanes' registers must allow for it.
 - The SRAM figures are estimates (see *Estimates*), and its GDS is empty.
-- DRC ran on the windows that sign-off draws. In the release run they
-  covered 36 of the lane's 64 windows and 130 of the top's 649, all clean.
+- DRC ran on the windows that sign-off draws. The release run's draw and
+  further seeds on the release 1.1 databases covered all 64 of the lane's
+  windows in 6 draws and 471 of the top's 649 in 14, all clean.
 - The die is 5.72:1 against about 6:1, because the partitions abut and the
   channel follows from the top's 52% utilization.
 - In the release run, 28 of 30 mutants (19 of 20 in control logic) were

@@ -223,6 +223,8 @@ gets no new test for them:
   (``lane_regs.sv``, the settings). The bench writes ``CDR_CFG`` on lanes 1
   and 2 only, and lane 0 keeps the reset KP of 12, whose bit 3 is set.
 
-The release run of the candidate c789d4e (*Release 1.1 candidate*) gave
-the lane SIGNOFF PASS with ``--release`` at 7.644 mW, and the top 90.83 mW
-with its goal met, but SIGNOFF FAIL on the clock slew of one leaf net.
+The release run of the candidate c789d4e gave the lane SIGNOFF PASS with
+``--release`` at 7.644 mW, and the top 90.83 mW with its goal met, but
+SIGNOFF FAIL on the clock slew of one leaf net. After the ECO stage split
+that net, the release run at ba7ebc5 gave SIGNOFF PASS at both levels with
+the same power figures, 7.644 mW and 90.83 mW (*Release 1.1*).

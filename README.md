@@ -11,16 +11,14 @@ in an SRAM and carries the AXI4-Lite configuration port. The lane
 
 <img src="runs/kabru_cdr_final.png" width="480" alt="kabru_cdr after routing: eight lanes in a row on the south edge, the R90 SRAMs in the strip above them">
 
-**Release 1.1 is not signed off yet.** Its candidate, commit c789d4e,
-cuts the lane's power on the workload from 8.60 to 7.64 mW with clock gates
-on register groups that load on an enable, writes hand-off SDCs that stand
-alone, and checks every DRC window of the lane. `make signoff
+**Release 1.1 is commit ba7ebc5**, signed off at both levels
+(`runs/release_1_1.rst`). It cuts the lane's power on the workload from
+8.60 to 7.64 mW with clock gates on register groups that load on an
+enable, and the block's from 98.4 to 90.8 mW, writes hand-off SDCs that
+stand alone, and checks every DRC window of the lane. `make signoff
 SIGNOFF_FLAGS=--release` on a fresh clone of it gave SIGNOFF PASS with
-`--release` for the lane, power goal and record included. The top passed
-every check but one, clocks: 16 clock pins of one leaf net in lane 5's
-histogram engine see 68.98 ps of slew at TT against 60, since the clock
-roots moved to an M5 strap late in the run's preparation
-(`runs/release_1_1.rst`, `signoff/pending`). **Release 1.0 is commit
+`--release` at both levels, power goals and record included, and every own
+check, both reports and the hand-off set passed. **Release 1.0 is commit
 39a609a** (`runs/release_1_0.rst`), signed off at both levels, and still
 builds from its commit.
 
@@ -28,8 +26,8 @@ builds from its commit.
 
 Each release's figures come from its release run, `make signoff
 SIGNOFF_FLAGS=--release` on a fresh clone of its commit into an empty build
-folder: release 1.0 at 39a609a and the release 1.1 candidate at c789d4e,
-both on 21 December 2026. "Whole run" is that level's whole sign-off, whose
+folder: release 1.0 at 39a609a and release 1.1 at ba7ebc5, both on
+21 December 2026. "Whole run" is that level's whole sign-off, whose
 figures the record check holds within 2% of `runs/signoff.csv` (renewed for
 release 1.1 by a `--record` run at 7884336 and, for the top's layout
 figures, at c789d4e). "Own check" is `make checks` in the same run.
@@ -37,14 +35,14 @@ figures, at c789d4e). "Own check" is `make checks` in the same run.
 | target | limit | lane 1.0 | lane 1.1 | top 1.0 | top 1.1 | run |
 |---|---|---|---|---|---|---|
 | power on the workload at TT | goal 7.75 lane, 92.0 top (1.1) | 8.60 mW | 7.64 mW | 98.4 mW | 90.8 mW | whole run |
-| setup WNS at SS | >= 0 | +37.3 ps | +23.9 ps | +42.9 ps | +8.1 ps | whole run |
+| setup WNS at SS | >= 0 | +37.3 ps | +23.9 ps | +42.9 ps | +8.3 ps | whole run |
 | hold WNS, SS and FF, func and shift | >= 0 | +8.1 ps | +8.2 ps | +12.1 ps | +10.4 ps | whole run |
 | static IR drop | 0.75% lane, 1.75% top | 0.23% | 0.18% | 1.32% | 1.14% | whole run |
-| clock slew at TT | <= 60 ps | 28.2 ps | 27.1 ps | 35.2 ps | **68.98 ps, fails** (16 pins of one leaf net) | whole run |
+| clock slew at TT | <= 60 ps | 28.2 ps | 27.1 ps | 35.2 ps | 29.2 ps | whole run |
 | die, goal at RTL freeze | <= 5,600 / 61,300 um2 | 5,361.7 um2 | 72.576 x 73.440 um, 5,330.0 um2 | 59,294.2 um2 | 580.608 x 101.520 um, 58,943.3 um2 (5.72:1) | whole run |
-| DRC, windows checked | no marker | 57 of 64, clean | 64 of 64 in 6 draws, clean | 222 of 649, clean | 323 of 649 in 6 draws, clean | whole run and `--only drc --seed N` |
-| flat setup / hold across the hierarchy, SS and FF | >= 0 | +36.2 / +6.9 ps | +3.9 / +8.2 ps | | | own check |
-| core_clk insertion / skew through the hierarchy | <= 595 / 100 ps | | | 445.8 / 56.4 ps | 483.5 / 68.1 ps | own check |
+| DRC, windows checked | no marker | 57 of 64, clean | 64 of 64 in 6 draws, clean | 222 of 649, clean | 471 of 649 in 14 draws, clean | whole run and `--only drc --seed N` |
+| flat setup / hold across the hierarchy, SS and FF | >= 0 | +36.2 / +6.9 ps | +2.8 / +8.2 ps | | | own check |
+| core_clk insertion / skew through the hierarchy | <= 595 / 100 ps | | | 445.8 / 56.4 ps | 483.5 / 68.2 ps | own check |
 | cfg_clk insertion from the core_clk port | <= 420 ps | | | 345.1 ps | 325.8 ps | own check |
 | rx_clk skew per partition | <= 80 ps | 42.3 ps | 42.9 ps | | | own check |
 | Gray pointer delay / spread, SS | < 889 / 100 ps | 197.0 / 37.5 ps | 179.2 / 29.3 ps | | | own check, `runs/gray_buses.rst` |
@@ -93,41 +91,35 @@ Closed:
 - Specification, reference model, full-size RTL of both levels, the
   top-level testbench with its eleven runs, constraints by level and mode.
 - Both levels signed off with `--release` from one `make signoff` on a
-  fresh clone, and every own check passes, for release 1.0. For the
-  release 1.1 candidate the lane is signed off with `--release`, and every
-  own check, the Gray-bus report, the final-netlist workload and the
-  hand-off set passed.
+  fresh clone, and every own check passes, for release 1.0 (39a609a) and
+  for release 1.1 (ba7ebc5), the Gray-bus report, the final-netlist
+  workload and the hand-off set included.
 - Lane power under its goal: 7.64 mW against 7.75 (release 1.0: 8.60), and
   the block 90.8 mW against 92.0 (98.4), both goals judged by sign-off.
   Both levels are proved equal to their RTL (`runs/lane_power.rst`).
+- The top's clock slew at TT, 29.2 ps against 60. The release 1.1
+  candidate (c789d4e) had failed on 16 pins of one leaf net at 68.98 ps,
+  and the ECO stage now splits such a net (`runs/runs.rst`, design review
+  L3).
 - Hand-off SDCs that source nothing: written from the final database with
   every budget against a named register clock pin, and tested in a clean
   timing session against the flow's own (`doc/integration.rst`).
-- DRC over the whole lane: six draws on the release 1.1 databases covered
-  all 64 windows, clean. The top: six draws (the release run's and seeds 2 to 6) covered 323 of the 649 windows, clean; the eight draws asked for were not reached, since the top's database changed twice in the last three hours of the session.
+- DRC over the whole lane and at least eight draws at the top, on the
+  release 1.1 databases: the lane's 6 draws covered all 64 windows, and the
+  top's 14 draws (the release run's and seeds 2 to 14) covered 471 of its
+  649 windows, all clean (`runs/release_1_1.rst`).
 - In shift mode every functional pin is a static pin (`runs/shift_static_pins.rst`,
   design review L1). The scan shift simulation toggles every functional
   input on every shift cycle.
 - The Gray-bus report and the workload on the final netlists, both written
   by the release run; the corrected size in `doc/plan.rst`; the
-  integration notes `doc/integration.rst`; the hand-off set with databases,
-  SDCs and manifests (`make handoff`).
+  integration notes `doc/integration.rst` with release 1.1's figures; the
+  hand-off set with databases, SDCs and manifests (`make handoff`).
 
 Open:
 
-- The top's clock slew at TT: 68.98 ps against 60 on 16 pins of the leaf
-  net `clknet_0__05371_` (lane 5's histogram engine, entry 0), since the
-  clock roots moved to an M5 strap (bd35674). The release run at c789d4e
-  found it; an `--only slack,electrical,clocks` run before it had shown it
-  too, and it was read for its slack line alone. It stands in
-  `signoff/pending`, and release 1.1 is not signed off until a release run
-  passes.
-- DRC at the top: six draws, 323 of the 649 windows, not the eight asked
-  for.
-- `doc/integration.rst`: the outlines and hand-off SDCs are release 1.1's,
-  the pin positions, clock arrivals and slacks in its later sections still
-  release 1.0's.
-
+- The top's DRC windows: 178 of 649 were never drawn. Each further draw
+  found fewer new windows, 10 to 19 for the last six.
 - Surviving mutants of release 1.1, each above the bars: lane 3 (`hit_sum`
   bit 14 of level 1 stuck at 0, on RTL changed in 1.1; the bench's periods
   are at most 96 words, 3,072 samples, so no period's hit count reaches
@@ -137,7 +129,9 @@ Open:
   and 93 in `runs/release_1_0.rst`. Top 3 (lane 0's `kp_field` bit 3 stuck
   at 1, on RTL changed in 1.1; the bench writes `CDR_CFG` on lanes 1 and 2
   only, and lane 0 keeps the reset KP of 12, whose bit 3 is set). The
-  testbench is locked for release 1.1, so none got a new test.
+  testbench is locked for release 1.1, so none got a new test. The two on
+  RTL changed in 1.1, lane 3 and top 3, stand in `signoff/pending` as the
+  project's own rows, which sign-off does not judge.
 - The placed-database power estimate (`make power-placed-lane`) has no
   clock tree, and its clock slews move the flops' power from build to build;
   it did not rank the three attempts as the routed figure did
@@ -147,9 +141,8 @@ Open:
   inside the design, and the top's ports show the release per frame (the
   `FRAME` register) and `mc_lane_status` per cycle. The workload checks
   the frame index and release cycle of every lane against every strobe.
-- CI time: a fresh clone of db29765 with an empty HOME passed all 20
-  steps in 44 min, run under `nice` beside the release run and three DRC
-  draws; the last run on an idle machine (5293b3f) took 19 min 41 s.
+- CI time: a fresh clone of 783f110 with an empty HOME passed all 20
+  steps in 14 min, beside a lane sign-off at three threads.
 - Counted from every register of the block rather than the top's own,
   flat timing showed `scan_out[4]` 4.4 ps short of output hold at FF in
   release 1.0 (`runs/shift_static_pins.rst`); not measured again for 1.1.
@@ -161,6 +154,13 @@ Open:
   `doc/integration.rst` lists.
 - The SRAM has a typical view only, so paths through it and its power are
   estimates.
+- The SRAMs' clock pins see more slew than any register's: 78.1 ps at TT
+  and 103.2 ps at SS on `gen_hist[0]`'s, 30 to 55 ps at TT on the others,
+  measured on release 1.1's hand-off set (hand-off SPEF and func SDC) in a
+  session of the flow's timer. Sign-off's clock slew check (60 ps at TT)
+  counts the registers' clock pins, and its electrical check, which
+  passed, holds the SRAM pins to their Liberty limits. The SRAM's view is
+  an estimate, and the tree to these pins was left as built.
 - 160 scan flops with their scan input tied to D sit off the chains and
   capture functional data while shifting; no chain bit depends on them.
 
