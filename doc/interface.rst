@@ -397,6 +397,15 @@ reset. It crosses to core_clk through a synchronizer, and
 ``lane_status[0]`` is that bit while the rx clock is active and the elastic
 buffer is out of reset, else 0.
 
+Firmware polls ``RX_STATUS`` every few microseconds and would miss a shorter
+loss of lock, so release 1.2 adds the sticky ``LOCK_LOST`` bit (``ERRORS[2]``).
+It is set in the core cycle after ``lane_status[0]`` falls from 1 to 0,
+whatever the cause: a window that unlocks the loop, an rx reset, rx_clk
+stopping, or the elastic buffer's reset. Core reset clears it together with
+the lock bit, so leaving core reset never sets it. A write of 1 clears it,
+and as for every W1C bit a write in the cycle that sets it leaves it set. A
+lane that has not been locked since core reset never sets it.
+
 Elastic buffer and deskew
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -610,7 +619,7 @@ depends on it.
      - ERRORS
      - W1C
      - 0
-     - [0] OVERFLOW, [1] MISSED_FRAME
+     - [0] OVERFLOW, [1] MISSED_FRAME, [2] LOCK_LOST (added in release 1.2)
    * - 0x23
      - WORDS
      - RO
