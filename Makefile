@@ -21,6 +21,7 @@ TOP_SDC  ?= constraints/$(TOP).func.sdc
 # The layout targets come after the sources, whose names their rules use.
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/eco1.mk
 
 LANE_CLOCKS = core_clk rx_clk scan_clk
 SCAN_OUTPUTS = scan_out
@@ -151,16 +152,20 @@ test-scripts:
 all: synth-lane synth-top counts equivalence-lane $(FLOW_RESULTS)
 
 # SIGN-OFF
-# Outside CI: rebuilds both levels from synthesis to GDS and views, then runs
-# the whole sign-off of the lane and then of the top, each recorded in
-# runs/signoff.csv, beside the own checks, the Gray-bus report, the workload
-# on the final netlists and the hand-off set. A release run adds --release
-# to SIGNOFF_FLAGS. The top needs the lane's passing run, so those two run in
-# this order. The later steps build nothing, so that no two makes meet on one
-# target, and they run only once the build has passed.
+# Outside CI: rebuilds release 1.1's databases from synthesis to GDS and
+# views, applies ECO 1 at both levels, and runs the whole sign-off of the
+# ECO'd lane and then of the ECO'd top, each recorded in runs/signoff.csv,
+# beside the own checks, the Gray-bus report, the workload on the final
+# netlists and the hand-off set of the ECO. Release 1.1's hand-off set is
+# rebuilt too, so that its manifest can be held to the release's. A release
+# run adds --release to SIGNOFF_FLAGS. The top needs the lane's passing run,
+# so those two run in this order. The later steps build nothing, so that no
+# two makes meet on one target, and they run only once the build has passed.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS  = $(BUILD)/signoff-steps
+SIGNOFF_LANE  ?= $(LANE)_eco1
+SIGNOFF_TOP   ?= $(TOP)_eco1
 SIGNOFF_GROUPS = "signoff-lane signoff-top" "checks gray-report final-workload handoff"
 
 .PHONY: signoff so-layout so-signoff-lane so-signoff-top so-checks so-gray-report so-final-workload so-handoff
@@ -174,24 +179,25 @@ signoff:
 
 so-layout:
 	$(MAKE) --no-print-directory all
+	$(MAKE) --no-print-directory eco-layout eco-synth-lane $(ECO_LANE_SYNTH)/$(LANE).counts.txt
 
 so-signoff-lane:
-	$(SIGNOFF) run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LANE)
+	$(SIGNOFF) run signoff/$(SIGNOFF_LANE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_LANE)
 
 so-signoff-top:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
+	$(SIGNOFF) run signoff/$(SIGNOFF_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_TOP)
 
 so-checks:
-	$(MAKE) --no-print-directory -k checks
+	$(MAKE) --no-print-directory eco-checks
 
 so-gray-report:
-	$(MAKE) --no-print-directory gray-report
+	$(MAKE) --no-print-directory eco-gray-report
 
 so-final-workload:
-	$(MAKE) --no-print-directory final-workload
+	$(MAKE) --no-print-directory eco-final-workload
 
 so-handoff:
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory eco-handoff
 
 # DRC COVERAGE
 # Sign-off's deck checks a draw of the die's windows in each run. The whole
