@@ -56,7 +56,7 @@ need_simulator = $(if $(SIM_HARNESS),,$(error SIM_HARNESS, the simulator's comma
   check-flat-timing-placed check-gray-buses-placed check-clock-tree-placed check-power-sources
 
 checks: check-flat-timing check-clock-tree check-gray-buses check-level-figures check-four-state \
-  check-four-state-netlist check-scan-shift check-power-sources
+  check-four-state-netlist check-scan-shift check-power-sources check-sram-clock-slew
 
 # FLAT TIMING
 # The top's sign-off feeds its grid at the points that its final stage wrote.
@@ -79,6 +79,22 @@ check-clock-tree:
 check-clock-tree-placed:
 	$(PYTHON) scripts/clock_tree.py $(flat_placed) --sdc constraints/$(TOP).func.sdc --corners $(CHECK_CORNERS) \
 	  $(clock_limits) --log-dir $(CHECK_LOGS)/clock_tree_placed
+
+# SRAM CLOCK SLEW
+# Sign-off holds register clock pins to 60 ps of slew at the typical corner
+# and leaves macros out; the SRAM clock pins are held to the same here.
+SRAM_CLOCK_SLEW_LIMIT = 60
+CHECK_LANE_VIEWS ?= $(BUILD)/$(LANE)/views
+sram_slew_libs = LIBS=$(MACRO_LIBS) LIBS_TT=$(CHECK_LANE_VIEWS)/$(LANE).tt.lib LIBS_SS=$(CHECK_LANE_VIEWS)/$(LANE).ss.lib
+
+.PHONY: check-sram-clock-slew test-sram-clock-slew
+check-sram-clock-slew:
+	@mkdir -p $(CHECK_LOGS)/sram_clock_slew
+	@FLOW_HOME=$(FLOW_HOME) LAYOUT=$(CHECK_TOP_FINAL)/$(TOP).odb SPEF=$(CHECK_TOP_SPEF) SDC=constraints/$(TOP).func.sdc \
+	  $(sram_slew_libs) LIMIT=$(SRAM_CLOCK_SLEW_LIMIT) $(PNR) -threads 1 -exit scripts/sram_clock_slew.tcl \
+	  > $(CHECK_LOGS)/sram_clock_slew/$(TOP).log 2>&1 \
+	  || { grep -E '^FAIL|^Error' $(CHECK_LOGS)/sram_clock_slew/$(TOP).log || tail -n 5 $(CHECK_LOGS)/sram_clock_slew/$(TOP).log; exit 1; }
+	@sed -n '/^SRAM clock pin/,$$p' $(CHECK_LOGS)/sram_clock_slew/$(TOP).log
 
 # GRAY BUSES
 check-gray-buses:
@@ -174,6 +190,15 @@ test-checks:
 	grep -Eq '^scan_in\[0\] +2 +[0-9]+ +0 +-$$' $(CHECK_CASES)/scan_shift_select.txt
 	grep -Eq '^scan_in\[1\] +2 +[0-9]+ +[1-9][0-9]* +[0-9]+$$' $(CHECK_CASES)/scan_shift_select.txt
 
+# A BUFx4 at the far end of a long wire to the SRAM must fail the check by name.
+test-sram-clock-slew:
+	@mkdir -p $(CHECK_CASES)
+	! FLOW_HOME=$(FLOW_HOME) LAYOUT=tests/cases/sram_clock_slew_long_wire.def LEFS=$(MACRO_LEFS) \
+	  SPEF=tests/cases/sram_clock_slew_long_wire.spef SDC=tests/cases/sram_clock_slew_long_wire.sdc \
+	  LIBS=$(MACRO_LIBS) LIMIT=$(SRAM_CLOCK_SLEW_LIMIT) $(PNR) -threads 1 -exit scripts/sram_clock_slew.tcl \
+	  > $(CHECK_CASES)/sram_clock_slew.txt 2>&1
+	grep -q '^FAIL u_sram/clk: [0-9.]* ps at TT, over $(SRAM_CLOCK_SLEW_LIMIT)$$' $(CHECK_CASES)/sram_clock_slew.txt
+
 # PLACED CELLS
 # Cells of each final database by class, beside the synthesized counts, and
 # the block's total over the lanes and the top, as a table for the plan. It
@@ -234,11 +259,12 @@ WORKLOAD_SEED   ?= 1
 WORKLOAD_BENCH   = kabru_tb
 WORKLOAD_DIR     = $(CHECK_LOGS)/final_workload
 WORKLOAD_RECORD ?= runs/final_netlist_workload.rst
+WORKLOAD_DESIGN ?= designs/$(TOP).json
 workload_netlists = $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 
 .PHONY: final-workload
 final-workload:
-	$(PYTHON) scripts/final_workload.py files --design designs/$(TOP).json --bench-top $(WORKLOAD_BENCH) \
+	$(PYTHON) scripts/final_workload.py files --design $(WORKLOAD_DESIGN) --bench-top $(WORKLOAD_BENCH) \
 	  --sources $(PACKAGE) --netlists $(workload_netlists) --models $(CHECK_SRAM_MODEL) \
 	  --cell-models $(CHECK_CELL_MODELS) --work $(WORKLOAD_DIR)
 	$(call simulate_netlists,$(WORKLOAD_DIR)/bench.f,$(WORKLOAD_BENCH),$(TOP),+test=$(WORKLOAD_TEST) +seed=$(WORKLOAD_SEED),$(WORKLOAD_SEED),$(WORKLOAD_DIR)/$(WORKLOAD_TEST).log)
