@@ -143,7 +143,7 @@ test-scripts:
 	! $(PYTHON) scripts/power_groups.py --label case tests/cases/power_placed_wrong_design.tsv \
 	  > $(BUILD)/tests/power_groups.txt 2>&1
 	grep -q 'FAIL tests/cases/power_placed_wrong_design.tsv: not a per-instance power table' $(BUILD)/tests/power_groups.txt
-	! $(PYTHON) scripts/power_sources.py --config signoff/$(TOP).toml --report tests/cases/power_sources_moved.toml \
+	! $(PYTHON) scripts/power_sources.py --config signoff/$(TOP).common.toml --report tests/cases/power_sources_moved.toml \
 	  > $(BUILD)/tests/power_sources.txt
 	grep -q '^FAIL VDD: .* configured, 2 in the layout' $(BUILD)/tests/power_sources.txt
 
@@ -235,12 +235,16 @@ CI_TOP_MUTANT_JOBS  ?= 7
 
 # The chain from synthesis to the placed lane and each level's bench,
 # coverage and mutant runs go side by side.
-CI_GROUPS = "lock test-scripts test-check-floorplan test-checks test-pin-order test-gray-report test-final-workload test-handoff-manifest counts early-top flow-lane equivalence-lane early-lane floorplan-check" \
-            "mutants-top" "mutants-lane" "coverage-top" "coverage-lane" "bench-top" "bench-lane"
+CI_GROUPS = "lock test-scripts test-check-floorplan test-checks test-sram-clock-slew test-pin-order test-gray-report test-final-workload test-handoff-manifest counts early-top flow-lane equivalence-lane early-lane floorplan-check eco-equivalence-lane" \
+            "mutants-top-eco1" "mutants-lane-eco1" "mutants-top" "mutants-lane" "coverage-top" "coverage-lane" \
+            "bench-top-eco1" "bench-lane-eco1" "bench-top" "bench-lane"
 CI_STEPS = $(subst ",,$(CI_GROUPS))
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
+# The ECO's bench and mutant runs read the patched copy, made once ahead of
+# the steps that share it.
 ci:
+	@$(MAKE) --no-print-directory eco-source > /dev/null
 	@MAKE='$(MAKE) TOOL_THREADS=$(CI_THREADS)' bash scripts/run_steps.sh $(CI_LOGS) $(CI_GROUPS)
 
 ci-lock:
@@ -267,7 +271,23 @@ ci-coverage-top:
 ci-mutants-top:
 	$(call ci_function,$(TOP),$(CI_MUTANT_CHECKS),$(CI_TOP_MUTANT_JOBS),ci-$(TOP).mutants)
 
+ci-bench-lane-eco1:
+	$(call ci_function,$(LANE)_eco1,$(CI_BENCH_CHECKS),$(CI_BENCH_JOBS),ci-$(LANE)_eco1)
+
+ci-mutants-lane-eco1:
+	$(call ci_function,$(LANE)_eco1,$(CI_MUTANT_CHECKS),$(CI_LANE_MUTANT_JOBS),ci-$(LANE)_eco1.mutants)
+
+ci-bench-top-eco1:
+	$(call ci_function,$(TOP)_eco1,$(CI_BENCH_CHECKS),$(CI_BENCH_JOBS),ci-$(TOP)_eco1)
+
+ci-mutants-top-eco1:
+	$(call ci_function,$(TOP)_eco1,$(CI_MUTANT_CHECKS),$(CI_TOP_MUTANT_JOBS),ci-$(TOP)_eco1.mutants)
+
 ci-test-scripts: test-scripts
+
+ci-test-sram-clock-slew: test-sram-clock-slew
+
+ci-eco-equivalence-lane: eco-equivalence-lane
 
 ci-test-check-floorplan: test-check-floorplan
 

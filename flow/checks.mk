@@ -44,14 +44,14 @@ flat_placed = $(flat_design) --top-netlist $(CHECK_TOP_PLACED) --partition-netli
 flat_modes = --mode func=constraints/$(TOP).func.sdc --mode shift=constraints/$(TOP).shift.sdc \
   --partition-mode func=constraints/$(LANE).func.sdc --partition-mode shift=constraints/$(LANE).shift.sdc
 gray_limits = --delay-limit $(GRAY_DELAY_LIMIT) --spread-limit $(GRAY_SPREAD_LIMIT)
-gray_crossings = --crossings $(LANE)=signoff/$(LANE).toml --crossings $(TOP)=signoff/$(TOP).toml
+gray_crossings = --crossings $(LANE)=signoff/$(LANE).common.toml --crossings $(TOP)=signoff/$(TOP).common.toml
 clock_limits = --insertion-limit $(CORE_INSERTION_LIMIT) --skew-limit $(CORE_SKEW_LIMIT) \
   --cfg-insertion-limit $(CFG_INSERTION_LIMIT) --rx-skew-limit $(RX_SKEW_LIMIT)
 
 # The simulator's command line for a harness comes from tools/tools.mk.
 need_simulator = $(if $(SIM_HARNESS),,$(error SIM_HARNESS, the simulator's command for a harness, is not set in tools/tools.mk))
 
-.PHONY: checks check-flat-timing check-clock-tree check-gray-buses check-level-figures \
+.PHONY: checks check-flat-timing flat-timing-block check-clock-tree check-gray-buses check-level-figures \
   check-four-state check-four-state-netlist check-scan-shift \
   check-flat-timing-placed check-gray-buses-placed check-clock-tree-placed check-power-sources
 
@@ -61,11 +61,19 @@ checks: check-flat-timing check-clock-tree check-gray-buses check-level-figures 
 # FLAT TIMING
 # The top's sign-off feeds its grid at the points that its final stage wrote.
 check-power-sources:
-	$(PYTHON) scripts/power_sources.py --config signoff/$(TOP).toml --report $(CHECK_TOP_FINAL)/reports/power_sources.toml
+	$(PYTHON) scripts/power_sources.py --config signoff/$(TOP).common.toml --report $(CHECK_TOP_FINAL)/reports/power_sources.toml
 
 check-flat-timing:
 	$(PYTHON) scripts/flat_timing.py $(flat_final) $(flat_modes) --corners $(CHECK_CORNERS) \
 	  --log-dir $(CHECK_LOGS)/flat_timing
+
+# The same, with the port budgets counted from every register of the block,
+# as a chip that times the scan ports against the lanes' registers would.
+# It stays out of checks: scan_out[4]'s output hold at FF is a known miss
+# under this reference.
+flat-timing-block:
+	FLAT_PORT_REFERENCE=block $(PYTHON) scripts/flat_timing.py $(flat_final) $(flat_modes) --corners $(CHECK_CORNERS) \
+	  --log-dir $(CHECK_LOGS)/flat_timing_block
 
 check-flat-timing-placed:
 	$(PYTHON) scripts/flat_timing.py $(flat_placed) $(flat_modes) --corners $(CHECK_CORNERS) --ideal-clocks \

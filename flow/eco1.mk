@@ -142,7 +142,7 @@ eco_check_vars = CHECK_LANE_FINAL=$(ECO_LANE_FINAL) CHECK_TOP_FINAL=$(ECO_TOP_FI
   LANE_RTL='$(ECO_LANE_RTL)' TOP_RTL='$(ECO_TOP_RTL)' WORKLOAD_DESIGN=designs/$(TOP)_eco1.json \
   CHECK_SRAM_MODEL=$(ECO_SOURCE)/tb/fakeram_256x64.sv
 
-.PHONY: eco-checks eco-gray-report eco-final-workload eco-handoff eco-placed-cells
+.PHONY: eco-checks eco-gray-report eco-final-workload eco-handoff eco-placed-cells eco-flat-timing-block
 eco-checks:
 	$(MAKE) --no-print-directory $(eco_check_vars) -k checks
 
@@ -152,8 +152,26 @@ eco-gray-report:
 eco-final-workload:
 	$(MAKE) --no-print-directory $(eco_check_vars) final-workload
 
+eco-flat-timing-block:
+	$(MAKE) --no-print-directory $(eco_check_vars) flat-timing-block
+
 eco-placed-cells:
 	$(MAKE) --no-print-directory $(eco_check_vars) PLACED_LANE_COUNTS=$(ECO_LANE_SYNTH)/$(LANE).counts.txt placed-cells
 
 eco-handoff:
 	$(eco_make) HANDOFF=$(ECO)/handoff HANDOFF_SDC_DIR=$(ECO)/handoff-sdc handoff
+
+# EQUIVALENCE OF THE ECO'D LANE
+# The ECO'd lane's final netlist against the patched RTL, with the patched
+# synthesis's stages as hints
+ECO_LANE_EQUIV = $(ECO_LANE)/$(EQUIV_FOLDER)
+
+.PHONY: eco-equivalence-lane
+eco-equivalence-lane: $(ECO_LANE_EQUIV)/final/result.txt
+
+$(ECO_LANE_EQUIV)/final.sha: $(ECO_LANE_FINAL)/$(LANE).odb $(ECO_LANE_SYNTH)/$(LANE).v $(ECO_SOURCE)/patched \
+    tools/equivalence.yaml scripts/remove_ports.py FORCE
+	$(call stamp,$(EQUIV_SETTINGS))
+
+$(ECO_LANE_EQUIV)/final/result.txt: $(ECO_LANE_EQUIV)/final.sha
+	$(call prove_equal,$(LANE),$(ECO_LANE_FINAL)/$(LANE).v,$(ECO_LANE_RTL),$(LANE_CLOCKS),$(ECO_LANE_SYNTH)/stages,$(@D),$(SCAN_OUTPUTS))
