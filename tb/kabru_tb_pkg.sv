@@ -72,6 +72,14 @@ package kabru_tb_pkg;
   localparam bit [63:0] SECOND_DATA  = 64'h180e_834f_c0f2_5fc4;
   localparam bit [31:0] SECOND_ERR   = 32'h7b8d_53e7;
 
+  // Every symbol at one level, with err clear: 32 samples of that level a
+  // word, each a monitor hit at offset 0, and a phase detector sum of 0.
+  function automatic bit [63:0] level_data(int level);
+    return {32{2'(level)}};
+  endfunction
+
+  localparam bit [31:0] LEVEL_ERR    = 32'h0000_0000;
+
 
   // MONITOR SLICER
   // Threshold of monitor offset o, and the sample of symbol k of a fixed word:

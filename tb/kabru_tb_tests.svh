@@ -846,6 +846,33 @@
     end
     $display("lane 7 went back to TRACK after a loss of lock there");
     check_errors(8'hFF, 2'b00);
+
+    // PROPORTIONAL GAIN OF LANE 0
+    // Lane 0 has kept the reset gains until now. With KP 4 and KI 6, one word
+    // of s = +16 adds 256 to the phase once and 1024 every cycle after, so
+    // the code stays at 0 for 63 words; at the reset KP of 12 it would step
+    // at once.
+    set_word(0, NULL_DATA, NULL_ERR);
+    set_rx_reset(0, 1'b1);
+    lane_write(0, LR_CDR_CFG, 32'h0000_0604);
+    lane_read(0, LR_CDR_CFG, value);
+    if (value !== 32'h0000_0604) fail($sformatf("lane 0 CDR_CFG reads %08h, written 00000604", value));
+    afe_cfg[0].cdr_cfg = 32'h0000_0604;
+    wait_core(16);
+    set_rx_reset(0, 1'b0);
+    repeat (40) rx_posedge(0);
+    rx_negedge(0);
+    set_word(0, EARLY_DATA, EARLY_ERR);
+    rx_negedge(0);
+    set_word(0, NULL_DATA, NULL_ERR);
+    for (int edge_number = 1; edge_number <= 40; edge_number++) begin
+      rx_posedge(0);
+      if (afe_pi_code[0] !== '0) begin
+        fail($sformatf("lane 0: afe_pi_code %0h at rx edge %0d after a word of s = +16 with KP 4 and KI 6",
+                       afe_pi_code[0], edge_number));
+        break;
+      end
+    end
   endtask
 
   // Reads STATUS until the sequencer state is not the one given, and returns
@@ -1512,6 +1539,58 @@
       wait_core(300);
       hist_frame_held(i, 32'h0110_0005);
       lane_write(i, LR_CTRL, 32'h0);
+    end
+
+    // LONGEST PERIOD, MORE THAN 16,384 HITS OF ONE LEVEL
+    // Lane i gets words of level i % 4 alone at offset 0, where each sample
+    // is a hit, in periods of 1023 words: 32,736 hits and samples of that
+    // level a period, so every level's count passes 16,384 in two lanes.
+    // After a clear of every histogram, the first update of each lane is the
+    // whole bin, and it is read before the second can land.
+    begin
+      bit [7:0] waiting;
+      longint   start;
+      longint   expected_samples[4];
+      longint   expected_hits[4];
+      for (int level = 0; level < 4; level++) begin
+        expected_samples[level] = 1023 * longint'(fixed_samples(level_data(level), level));
+        expected_hits[level]    = 1023 * longint'(fixed_hits(level_data(level), 6'd0, level));
+      end
+      for (int i = 0; i < LANES; i++) begin
+        set_word(i, level_data(i % 4), LEVEL_ERR);
+        lane_write(i, LR_MON_OFFSET, 32'h0);
+        lane_write(i, LR_STATS_CFG, 32'h0120_03FF);
+      end
+      write_word(16'h0000 + TR_HIST_CLEAR, 32'hFF);
+      do top_read(TR_HIST_CLEAR, value); while (value[7:0] != 8'h00 && errors == 0);
+      for (int i = 0; i < LANES; i++) lane_write(i, LR_CTRL, 32'h1);
+
+      waiting = 8'hFF;
+      start   = core_cycles;
+      while (waiting != 8'h00 && core_cycles - start < 5000) begin
+        wait_core(50);
+        for (int i = 0; i < LANES; i++) begin
+          bit [7:0] bin;
+          if (!waiting[i]) continue;
+          bin = {6'd0, 2'(i % 4)};
+          read_word(bin_address(i, bin, 1'b0), hits);
+          read_word(bin_address(i, bin, 1'b1), samples);
+          if (samples == 0) continue;
+          waiting[i] = 1'b0;
+          if (longint'(samples) != expected_samples[i % 4]
+              || longint'(hits) != expected_hits[i % 4])
+            fail($sformatf("lane %0d: period of 1023 words of level %0d filed %0d hits and %0d samples, expected %0d and %0d",
+                           i, i % 4, hits, samples, expected_hits[i % 4],
+                           expected_samples[i % 4]));
+        end
+      end
+      if (waiting != 8'h00)
+        fail($sformatf("lanes %02h: no period of 1023 words reached the histogram in %0d core cycles",
+                       waiting, core_cycles - start));
+      else if (errors == 0)
+        $display("every lane filed %0d hits of its level from one period of 1023 words, read %0d core cycles after ADAPT_EN",
+                 expected_hits[0], core_cycles - start);
+      for (int i = 0; i < LANES; i++) lane_write(i, LR_CTRL, 32'h0);
     end
     check_errors(8'hFF);
   endtask
