@@ -62,7 +62,8 @@
       "+test=lane_access",
       "+test=cfg_phase",
       "+test=regs",
-      "+test=settle"
+      "+test=settle",
+      "+test=lock_lost"
     ]
   },
   "spec": "doc/interface.rst",

@@ -127,7 +127,8 @@
       "+test=lane_access",
       "+test=cfg_phase",
       "+test=regs",
-      "+test=settle"
+      "+test=settle",
+      "+test=lock_lost"
     ]
   },
   "spec": "doc/interface.rst",
