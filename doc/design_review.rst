@@ -7,7 +7,11 @@ pass worked concrete cases through it and reported the faults it could show. A s
 added cases C1 to C5, and findings of the layout runs after RTL freeze are
 entered as L1 onward. The clock gates added for release 1.1, whose reason
 is the power check's per-instance table, are entered as P1 onward, each with
-the case it could break. Each row gives the failing case, its severity, the fix
+the case it could break. ECO 1 of release 1.2 (the sticky ``LOCK_LOST`` bit)
+was reviewed the same way, by a pass that had no part in the change, with
+the requirements, the plan with its ECO section, and the frozen design's
+specification and lane register file. Its three findings in the ECO flow
+are E1 to E3, and the cases that the change could break are E4 onward. Each row gives the failing case, its severity, the fix
 now in the plan and the interface specification, and the test or run that
 covers it. Bench runs are named by their plusargs.
 
@@ -315,3 +319,88 @@ covers it. Bench runs are named by their plusargs.
      - runs ``test=hist`` (sweeps with settle blanking at every offset
        change) and ``test=reset_rx`` (blanking until lock), and
        ``test=workload``
+   * - E1
+     - The top's ECO adds a buffer at lane 0's SRAM clock pin (78 ps of slew
+       at TT against 60), and hold buffers if the later SRAM clock eats the
+       inputs' 50 ps of hold. A cell goal taken from the patch, which changes
+       only the lane, allows no cell at the top, and no goal may be relaxed
+       afterwards.
+     - medium
+     - Each level has its own estimate, written in the ECO record before the
+       run. The lane's is the 109 cells of the patch's cones, the top's one
+       buffer per SRAM clock pin over the limit plus the hold buffers that a
+       trial at placement shows (none). Each ECO configuration allows twice
+       its own estimate.
+     - the goals of both ECO configurations in the release 1.2 run
+   * - E2
+     - The lane has fill in every free site, the sweep deletes gates of the
+       old ``reg_rdata[2]`` cone, and a resized cell placed again can move.
+       A frozen comparison that excepts only new cells reports all three.
+     - low
+     - Fill is removed only in a window around ``u_regs`` (at the top, beside
+       the SRAM clock pin), unchanged cells are locked while the new ones are
+       legalized, and nothing is resized. The ECO stages write every change
+       with its reason (``edit/reports/changes.tsv`` and
+       ``eco1/reports/changes.txt``), and ``except`` lists what the placement
+       and clock-tree comparison counts: the twelve swept gates and the two
+       new flops at the lane, the buffer and its SRAM at the top. Sign-off's
+       comparison leaves fill out, and a name in ``except`` that matches no
+       change fails it, so removed fill stands in the change list only.
+     - the frozen check of both ECO configurations
+   * - E3
+     - New flops left off the chains break the rule that every flop but the
+       reset synchronizers is a scan flop, so the LOCK_LOST logic could be
+       neither loaded nor observed. The patched synthesis has a plain flop
+       for ``reg_rdata[2]``, and copied in by name it would replace the
+       stitched scan flop and cut the chain in every lane.
+     - low
+     - Both new flops are scan flops on the core_clk tree of ``u_regs``,
+       each stitched after the nearest core_clk flop whose successor is on
+       core_clk too, so no lockup latch is needed. ``reg_rdata[2]`` keeps its
+       scan flop and gets only a new D net. Shift hold of the changed
+       endpoints is repaired to the flow's margin. Every chain grows by two
+       flops.
+     - the scan shift simulation through every chain of the ECO'd netlists,
+       the structure check, and the ECO'd lane's equivalence with the
+       patched RTL
+   * - E4
+     - Lock lost by the window rule in mid-traffic must set the bit in the
+       core cycle after ``lane_status[0]`` falls, and a W1C must then clear
+       it.
+     - high
+     - The bit is set from ``locked_last & !locked``, one cycle after the
+       registered lock bit falls.
+     - run ``test=lock_lost`` on every lane, with ``ERRORS`` held against
+       the model at every read
+   * - E5
+     - An rx reset alone, or rx_clk stopping, drops ``lane_status[0]``
+       without a window, and the bit must be set just the same. An access in
+       the first cycle after the rx reset ends must see it set.
+     - medium
+     - The edge is taken on the registered lock bit, which an rx reset, a
+       stopped rx_clk and the buffer's reset all clear.
+     - runs ``test=lock_lost`` and ``test=reset_rx``
+   * - E6
+     - A core reset clears the lock bit while the lane is locked. If the edge
+       register kept its value, leaving reset would look like a falling edge
+       and set the bit.
+     - medium
+     - ``locked_last`` and ``lock_lost_seen`` share the lock bit's core
+       reset, so after reset both start at 0 and no edge is seen.
+     - runs ``test=lock_lost`` and ``test=reset_core``, with an ``ERRORS``
+       read in the first cycle after core reset ends
+   * - E7
+     - A W1C of bit 2 in the cycle that sets it could lose the event.
+     - medium
+     - As for every W1C bit, the set wins over the clear.
+     - run ``test=lock_lost``, which aims the write at the cycle of the set
+   * - E8
+     - The copied ``reg_rdata[2]`` cone feeds bit 2 of every register read,
+       and its added load on the address and status registers lengthens
+       every read data path.
+     - medium
+     - The ECO'd netlist is proved equal to the patched RTL, and the lane is
+       signed off with the new loads.
+     - the equivalence and RTL comparison of the ECO configurations,
+       ``test=regs``, and the lane's sign-off slack (+23.4 ps at SS against
+       +23.9 ps in release 1.1)

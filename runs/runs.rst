@@ -676,3 +676,94 @@ Sign-off on this layout, ``--only slack,electrical,clocks``: setup
 split held off (the ECO limit raised to 1,000 ps in a scratch copy of the
 stage), the stage's own check stopped it: ``clock net clknet_0__05371_
 gives a register 75.6 ps of slew at the slow corner (limit 60)``.
+
+Lane ``cdr_lane``, ECO 1 (release 1.2)
+--------------------------------------
+
+The ECO starts from release 1.1's final lane database, which make rebuilds
+with the same checksums as release 1.1's manifest. Figures are the flow's
+own, with its extraction (*ECO 1*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS (ps)
+     - rx_clk WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - release 1.1 final (start)
+     - +20.2
+     - +48.0
+     - 0
+     - +8.2
+     - 0
+     - 2,968.6
+     - 58.3%
+   * - edit: 109 cells in, 12 swept, 1,050 fill out, 70 nets rerouted
+     - +9.2
+     - +48.0
+     - 0
+     - +8.2
+     - 0
+     - 2,976.4
+     - 58.4%
+   * - repair (no changed endpoint below 10 ps of hold) and final
+     - +9.2
+     - +48.0
+     - 0
+     - +8.2
+     - 0
+     - 2,976.4
+     - 58.4%
+
+The worst core_clk path moved to ``u_regs.address[2]`` to
+``u_regs.reg_rdata[23]``: the copied read cone loads the address and status
+registers' outputs once more. Sign-off reads +23.4 ps on the ECO'd lane
+against +23.9 ps in release 1.1.
+
+Top ``kabru_cdr``, ECO 1 (release 1.2)
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS (ps)
+     - cfg_clk WNS (ps)
+     - rx_clk WNS (ps)
+     - hold WNS (ps)
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - release 1.1 final (start)
+     - +14.5
+     - +458.3
+     - +69.4
+     - +9.4
+     - 0
+     - 2,854.9
+     - 53.5%
+   * - SRAM clock buffer (1 cell, 9 fill out, 2 nets rerouted)
+     - +14.5
+     - +458.2
+     - +69.4
+     - +9.4
+     - 0
+     - 2,855.2
+     - 53.5%
+   * - final
+     - +7.4
+     - +458.2
+     - +69.4
+     - +9.4
+     - 0
+     - 2,855.2
+     - 53.5%
+
+The final stage's +7.4 ps is the ``mc_frame_strobe`` input, whose budget's
+reference register the stage picks before it reads parasitics; sign-off
+picks it after and reads +9.1 ps (*ECO 1*).

@@ -11,6 +11,19 @@ in an SRAM and carries the AXI4-Lite configuration port. The lane
 
 <img src="runs/kabru_cdr_final.png" width="480" alt="kabru_cdr after routing: eight lanes in a row on the south edge, the R90 SRAMs in the strip above them">
 
+**Release 1.2 is not made yet.** It is ECO 1 (`runs/eco1.rst`): every lane
+gains the sticky loss-of-lock bit `ERRORS[2] LOCK_LOST`, and the top gains
+one clock buffer at lane 0's SRAM, whose clock pin had 78.1 ps of slew at
+TT. The ECO is made on release 1.1's routed databases, which make rebuilds
+with release 1.1's checksums, as a patch (`eco/eco1.patch`) and layout
+scripts (`flow/eco1/`, `flow/eco1.mk`), with its own sign-off
+configurations (`signoff/cdr_lane_eco1.toml`, `signoff/kabru_cdr_eco1.toml`).
+Its layout, timing, power, IR, DRC, frozen and goal checks all passed in a
+whole run at 3c9a76a, but that commit's patch still lacked the bench of the
+new bit, so the run failed on the bench checks; the bench passes at
+a0a76b4 (`runs/eco1.rst`). The record and release runs of 1.2 are still to
+be made, and every figure below is release 1.1's or 1.0's.
+
 **Release 1.1 is commit ba7ebc5**, signed off at both levels
 (`runs/release_1_1.rst`). It cuts the lane's power on the workload from
 8.60 to 7.64 mW with clock gates on register groups that load on an
@@ -118,20 +131,24 @@ Closed:
 
 Open:
 
+- Release 1.2 (ECO 1): `make signoff` with `--record` and then with
+  `--release` on a fresh clone are not run yet; `runs/signoff.csv` has no
+  rows for the ECO configurations. The README, `doc/integration.rst` and
+  the hand-off set still describe release 1.1.
+- CI now also runs the ECO configurations' bench and mutants and the
+  ECO'd lane's equivalence: a fresh clone of a0a76b4 with an empty HOME
+  passed all 26 steps in 32 min, beside two sign-off runs, so not an
+  idle-machine figure; the 20-minute aim is not shown to be met.
+
 - The top's DRC windows: 178 of 649 were never drawn. Each further draw
   found fewer new windows, 10 to 19 for the last six.
-- Surviving mutants of release 1.1, each above the bars: lane 3 (`hit_sum`
-  bit 14 of level 1 stuck at 0, on RTL changed in 1.1; the bench's periods
-  are at most 96 words, 3,072 samples, so no period's hit count reaches
-  16,384), lane 9 (deskew `accept` stuck at 1, which no input at the top's
-  ports can show) and lane 93 (a clock-gate enable stuck at 1, whose extra
-  edges load only values overwritten before use), with the arguments of 9
-  and 93 in `runs/release_1_0.rst`. Top 3 (lane 0's `kp_field` bit 3 stuck
-  at 1, on RTL changed in 1.1; the bench writes `CDR_CFG` on lanes 1 and 2
-  only, and lane 0 keeps the reset KP of 12, whose bit 3 is set). The
-  testbench is locked for release 1.1, so none got a new test. The two on
-  RTL changed in 1.1, lane 3 and top 3, stand in `signoff/pending` as the
-  project's own rows, which sign-off does not judge.
+- Surviving mutants, each above the bars: lane 9 (deskew `accept` stuck
+  at 1, which no input at the top's ports can show) and lane 93 (a
+  clock-gate enable stuck at 1, whose extra edges load only values
+  overwritten before use), with their arguments in `runs/release_1_0.rst`.
+  The two that survived on RTL changed in 1.1 (lane 3, `hit_sum` bit 14;
+  top 3, lane 0's `kp_field` bit 3) are now caught by `test=hist` and
+  `test=cdr`, and `signoff/pending` is empty.
 - The placed-database power estimate (`make power-placed-lane`) has no
   clock tree, and its clock slews move the flops' power from build to build;
   it did not rank the three attempts as the routed figure did
@@ -154,7 +171,7 @@ Open:
   `doc/integration.rst` lists.
 - The SRAM has a typical view only, so paths through it and its power are
   estimates.
-- The SRAMs' clock pins see more slew than any register's: 78.1 ps at TT
+- Release 1.1's SRAM clock pins (repaired by ECO 1, not yet released) see more slew than any register's: 78.1 ps at TT
   and 103.2 ps at SS on `gen_hist[0]`'s, 30 to 55 ps at TT on the others,
   measured on release 1.1's hand-off set (hand-off SPEF and func SDC) in a
   session of the flow's timer. Sign-off's clock slew check (60 ps at TT)
@@ -173,7 +190,7 @@ step and its version) and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, the lane through global placement, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan check and the own checks' bad-input tests |
+| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, bench and mutants of both ECO configurations, the lane's ECO and its equivalence with the patched RTL, the lane through global placement, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan check and the own checks' bad-input tests |
 | `make` | synthesis of both levels, the equivalence check, and the layout of both levels to GDS and views |
 | `make layout-lane`, `make layout-top` | one level from its netlist to GDS and views |
 | `make checks` | the own checks on the final databases |
@@ -182,7 +199,8 @@ step and its version) and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make handoff` | each level's hand-off set in `build/handoff/`: database and DEF, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode that stands alone (tested against the flow's timing first), pin order and a manifest with sizes and checksums |
 | `make drc-coverage` | the DRC windows that the whole run and further `--only drc --seed N` draws covered, with every draw's markers |
 | `make power-placed-lane` | the lane's power on the workload from its placed database (`POWER_STAGE=final` for the final one) |
-| `make signoff` | outside CI: rebuilds both levels, then runs each level's whole sign-off with `--record` (or `SIGNOFF_FLAGS=--release`) beside the own checks, the two reports and the hand-off set |
+| `make eco-layout`, `make eco-checks`, `make eco-handoff` | ECO 1 on release 1.1's databases in `build/eco1/`: patched copy, the patched lane's synthesis, both levels' ECO stages, final stage, GDS and views; then its own checks and hand-off set |
+| `make signoff` | outside CI: rebuilds release 1.1's databases and hand-off set, applies ECO 1, then runs the whole sign-off of each ECO configuration with `--record` (or `SIGNOFF_FLAGS=--release`) beside the ECO's own checks, the two reports and its hand-off set |
 
 CI runs `.ci/run`, which installs what the build needs and calls `make ci`.
 
