@@ -148,8 +148,14 @@ test-scripts:
 	grep -q '^FAIL VDD: .* configured, 2 in the layout' $(BUILD)/tests/power_sources.txt
 
 # EVERYTHING
-.PHONY: all
-all: synth-lane synth-top counts equivalence-lane $(FLOW_RESULTS)
+.PHONY: all eco-all
+all: synth-lane synth-top counts equivalence-lane $(FLOW_RESULTS) eco-all
+
+# Release 1.2 is ECO 1 on release 1.1's databases, which the rules above
+# rebuild; the ECO's rules read the finished base databases, so they follow
+# in a make of their own.
+eco-all: synth-lane synth-top counts equivalence-lane $(FLOW_RESULTS)
+	$(MAKE) --no-print-directory eco-layout eco-synth-lane $(ECO_LANE_SYNTH)/$(LANE).counts.txt
 
 # SIGN-OFF
 # Outside CI: rebuilds release 1.1's databases from synthesis to GDS and
@@ -179,7 +185,6 @@ signoff:
 
 so-layout:
 	$(MAKE) --no-print-directory all
-	$(MAKE) --no-print-directory eco-layout eco-synth-lane $(ECO_LANE_SYNTH)/$(LANE).counts.txt
 
 so-signoff-lane:
 	$(SIGNOFF) run signoff/$(SIGNOFF_LANE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_LANE)
@@ -197,7 +202,7 @@ so-final-workload:
 	$(MAKE) --no-print-directory eco-final-workload
 
 so-handoff:
-	$(MAKE) --no-print-directory eco-handoff
+	$(MAKE) --no-print-directory handoff handoff-1.1
 
 # DRC COVERAGE
 # Sign-off's deck checks a draw of the die's windows in each run. The whole

@@ -142,7 +142,8 @@ eco_check_vars = CHECK_LANE_FINAL=$(ECO_LANE_FINAL) CHECK_TOP_FINAL=$(ECO_TOP_FI
   LANE_RTL='$(ECO_LANE_RTL)' TOP_RTL='$(ECO_TOP_RTL)' WORKLOAD_DESIGN=designs/$(TOP)_eco1.json \
   CHECK_SRAM_MODEL=$(ECO_SOURCE)/tb/fakeram_256x64.sv
 
-.PHONY: eco-checks eco-gray-report eco-final-workload eco-handoff eco-placed-cells eco-flat-timing-block
+.PHONY: eco-checks eco-gray-report eco-final-workload eco-handoff eco-placed-cells eco-flat-timing-block \
+  handoff handoff-1.1
 eco-checks:
 	$(MAKE) --no-print-directory $(eco_check_vars) -k checks
 
@@ -158,8 +159,17 @@ eco-flat-timing-block:
 eco-placed-cells:
 	$(MAKE) --no-print-directory $(eco_check_vars) PLACED_LANE_COUNTS=$(ECO_LANE_SYNTH)/$(LANE).counts.txt placed-cells
 
+# 'make handoff' writes the set of the current release, 1.2, into
+# build/handoff; 'make handoff-1.1' writes release 1.1's from the rebuilt
+# databases into build/handoff-1.1, so that its manifest can be held to the
+# release's.
 eco-handoff:
-	$(eco_make) HANDOFF=$(ECO)/handoff HANDOFF_SDC_DIR=$(ECO)/handoff-sdc handoff
+	$(eco_make) HANDOFF=$(BUILD)/handoff HANDOFF_SDC_DIR=$(ECO)/handoff-sdc handoff-levels
+
+ifndef ECO_INNER
+handoff: eco-handoff
+handoff-1.1: handoff-levels
+endif
 
 # EQUIVALENCE OF THE ECO'D LANE
 # The ECO'd lane's final netlist against the patched RTL, with the patched

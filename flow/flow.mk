@@ -247,7 +247,7 @@ TOP_PINS      ?= $(TOP_VIEWS_DIR)/$(TOP).pins.txt
 TOP_VIEW_SETUP = flow/kabru_cdr/views.tcl flow/kabru_cdr/setup.tcl $(FLOW_COMMON)
 top_view_env   = $(top_env) TOP_VIEWS_DIR=$(TOP_VIEWS_DIR)
 
-.PHONY: views-top pins-lane pins-top handoff-lane handoff-top handoff
+.PHONY: views-top pins-lane pins-top handoff-lane handoff-top handoff-levels
 views-top: $(TOP_VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS_DIR)/$(TOP).$(corner).lib) \
   $(TOP_PINS)
 
@@ -285,17 +285,20 @@ test-pin-order:
 
 # HAND-OFF
 # Each level's set for chip integration, copied from where its stage wrote it,
-# and a manifest of every file in the folder with its size and sha256
-HANDOFF      = $(BUILD)/handoff
+# and a manifest of every file in the folder with its size and sha256. These
+# rules write release 1.1's set from the rebuilt databases into
+# build/handoff-1.1; ECO 1 runs them on its own folder into build/handoff
+# (flow/eco1.mk), which 'make handoff' writes.
+HANDOFF      = $(BUILD)/handoff-1.1
 LANE_HANDOFF = $(HANDOFF)/$(LANE)
 TOP_HANDOFF  = $(HANDOFF)/$(TOP)
-HANDOFF_SDC_DIR = $(BUILD)/handoff-sdc
+HANDOFF_SDC_DIR = $(BUILD)/handoff-sdc-1.1
 handoff_views = lef $(addsuffix .lib,$(VIEW_CORNERS))
 handoff_set   = $(addprefix $(1)/$(2).,odb def gds v spef $(handoff_views) func.sdc shift.sdc pins.txt)
 
 handoff-lane: $(LANE_HANDOFF)/manifest.txt
 handoff-top: $(TOP_HANDOFF)/manifest.txt
-handoff: handoff-lane handoff-top
+handoff-levels: handoff-lane handoff-top
 
 define handoff_copy
 	@mkdir -p $(@D)
