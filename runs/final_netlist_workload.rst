@@ -2,23 +2,23 @@ Workload on the final netlists
 ==============================
 
 Written by ``scripts/final_workload.py`` from a run of the bench's ``workload`` test
-on the final netlists of commit ``ba7ebc5`` (source tree clean).
+on the final netlists of commit ``590c581`` (source tree clean).
 
 The top's routed netlist ran with the lane's routed netlist under all eight
 instances, on the kit's cell models without delays, each lane on its own
 rx_clk with its own offset and phase. The design started from a random
 two-state state (seed 1).
-The simulator took 7 min 6 s and exited with 0.
+The simulator took 12 min 9 s and exited with 0.
 
 .. list-table::
    :header-rows: 1
 
    * - netlist
      - sha256
-   * - ``build/cdr_lane/final/cdr_lane.v``
-     - ``40dcbecb9a815c14361f80621e4ec9a5a354453e8d4ca3ba6eaf69e599084e36``
-   * - ``build/kabru_cdr/final/kabru_cdr.v``
-     - ``71ee06894469a7949ec53a6e54c6fb49a5dc090eefccb9e1c85cf67aca706c46``
+   * - ``build/eco1/cdr_lane/final/cdr_lane.v``
+     - ``cfe41d42b8db8be9ef2c6a9920fa1b3e3222a6cc6ba5f0e4f4af117583b6a14d``
+   * - ``build/eco1/kabru_cdr/final/kabru_cdr.v``
+     - ``bdf7456c526b278acbba5baf80a0233dfe2828ff6831ece47601fa03bf002e08``
 
 Per lane
 --------

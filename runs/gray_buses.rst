@@ -1,7 +1,7 @@
 Gray buses
 ==========
 
-Written by ``scripts/gray_buses.py`` from the routed databases of commit ``ba7ebc5``
+Written by ``scripts/gray_buses.py`` from the routed databases of commit ``590c581``
 (source tree clean).
 
 Every register of several bits that crosses between clocks through two-flop
@@ -245,14 +245,14 @@ Inputs
 
    * - file
      - sha256
-   * - ``build/cdr_lane/final/cdr_lane.v``
-     - ``40dcbecb9a815c14361f80621e4ec9a5a354453e8d4ca3ba6eaf69e599084e36``
-   * - ``build/cdr_lane/final/cdr_lane.spef``
-     - ``caedd926279f47083063d501f816760a90e3661baba3030f27529fee898bfb6b``
-   * - ``build/kabru_cdr/final/kabru_cdr.v``
-     - ``71ee06894469a7949ec53a6e54c6fb49a5dc090eefccb9e1c85cf67aca706c46``
-   * - ``build/kabru_cdr/final/kabru_cdr.spef``
-     - ``aa33d50b3efa1e2bd0221361004faac795914e6d5f5ae68c56f157653a1560a6``
+   * - ``build/eco1/cdr_lane/final/cdr_lane.v``
+     - ``cfe41d42b8db8be9ef2c6a9920fa1b3e3222a6cc6ba5f0e4f4af117583b6a14d``
+   * - ``build/eco1/cdr_lane/final/cdr_lane.spef``
+     - ``0acb630eb6a9e81290bd7327cc2855c5b64b3511a34a1fc10eb968c683ac460b``
+   * - ``build/eco1/kabru_cdr/final/kabru_cdr.v``
+     - ``bdf7456c526b278acbba5baf80a0233dfe2828ff6831ece47601fa03bf002e08``
+   * - ``build/eco1/kabru_cdr/final/kabru_cdr.spef``
+     - ``24425ba4ef823e8e649734d22813962b5e607803709f608a32ca23c229e4b5f1``
 
 Result
 ------

@@ -13,6 +13,20 @@ cdr_lane,setup_slack_ns,0.023899
 cdr_lane,synth_cells,14316
 cdr_lane,timed_endpoints,19115
 cdr_lane,wire_length_um,86800.3
+cdr_lane_eco1,bench_lane_words_per_rx_cycle,1
+cdr_lane_eco1,cell_area_um2,2953.24
+cdr_lane_eco1,core_area_um2,5096.23
+cdr_lane_eco1,die_area_um2,5329.98
+cdr_lane_eco1,excepted_endpoints,1382
+cdr_lane_eco1,exceptions,24
+cdr_lane_eco1,hold_slack_ns,0.008242
+cdr_lane_eco1,max_delays_ns,0.8889
+cdr_lane_eco1,period_ns,0.8889
+cdr_lane_eco1,power_mw,7.64825
+cdr_lane_eco1,setup_slack_ns,0.023447
+cdr_lane_eco1,synth_cells,14396
+cdr_lane_eco1,timed_endpoints,19123
+cdr_lane_eco1,wire_length_um,87307.4
 kabru_cdr,bench_lane_words_per_rx_cycle,1
 kabru_cdr,cell_area_um2,2806.58
 kabru_cdr,core_area_um2,15206.1
@@ -27,3 +41,17 @@ kabru_cdr,setup_slack_ns,0.008086
 kabru_cdr,synth_cells,13150
 kabru_cdr,timed_endpoints,22387
 kabru_cdr,wire_length_um,236791
+kabru_cdr_eco1,bench_lane_words_per_rx_cycle,1
+kabru_cdr_eco1,cell_area_um2,2807.16
+kabru_cdr_eco1,core_area_um2,15206.1
+kabru_cdr_eco1,die_area_um2,58943.3
+kabru_cdr_eco1,excepted_endpoints,3872
+kabru_cdr_eco1,exceptions,18
+kabru_cdr_eco1,hold_slack_ns,0.010442
+kabru_cdr_eco1,max_delays_ns,0.8889
+kabru_cdr_eco1,period_ns,0.8889
+kabru_cdr_eco1,power_mw,90.8647
+kabru_cdr_eco1,setup_slack_ns,0.009111
+kabru_cdr_eco1,synth_cells,13150
+kabru_cdr_eco1,timed_endpoints,22387
+kabru_cdr_eco1,wire_length_um,236830
