@@ -441,4 +441,4 @@ test-handoff-sdc: $(LANE_HANDOFF)/$(LANE).func.sdc $(addprefix $(LANE_HANDOFF)/$
 	  > $(HANDOFF_SDC_CASES)/sourced.txt
 	grep -q '^FAIL func: .* reads a file or calls the sign-off helper, line 3: source ' $(HANDOFF_SDC_CASES)/sourced.txt
 
-FLOW_RESULTS += handoff
+FLOW_RESULTS += handoff-levels
