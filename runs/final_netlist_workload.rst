@@ -2,13 +2,13 @@ Workload on the final netlists
 ==============================
 
 Written by ``scripts/final_workload.py`` from a run of the bench's ``workload`` test
-on the final netlists of commit ``590c581`` (source tree clean).
+on the final netlists of commit ``26b32f6`` (source tree clean).
 
 The top's routed netlist ran with the lane's routed netlist under all eight
 instances, on the kit's cell models without delays, each lane on its own
 rx_clk with its own offset and phase. The design started from a random
 two-state state (seed 1).
-The simulator took 12 min 9 s and exited with 0.
+The simulator took 12 min 23 s and exited with 0.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Gray buses
 ==========
 
-Written by ``scripts/gray_buses.py`` from the routed databases of commit ``590c581``
+Written by ``scripts/gray_buses.py`` from the routed databases of commit ``26b32f6``
 (source tree clean).
 
 Every register of several bits that crosses between clocks through two-flop
