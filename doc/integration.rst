@@ -9,25 +9,72 @@ them. These notes give what the chip team needs to place, clock, feed and
 test it. Ports, registers and behaviour are specified in *Kabru-CDR
 interface*, and the budgets are derived in *Kabru-CDR design plan*.
 
-Release 1.1 (commit ba7ebc5) gated the lane's clocks for power, which
-made the lane 0.432 um narrower and the block 3.456 um narrower, and its
-top ECO splits a clock leaf net whose registers saw too much slew. The
-outlines, pin positions, clock arrivals, slacks and supply figures in these
-notes are release 1.1's. They come from the release run of that commit on a
-fresh clone (*Release 1.1* in ``runs/``), in which every check passed:
+Release 1.2 (commit 26b32f6) is ECO 1 on release 1.1's routed databases. Every
+lane gains the sticky loss-of-lock bit ``ERRORS[2] LOCK_LOST``, and the top
+gains one clock buffer at lane 0's SRAM. Pins, pin order and outlines of both
+levels are those of release 1.1. The clock arrivals, slacks, chain lengths
+and supply figures in these notes are release 1.2's. They come from the
+release run of that commit on a fresh clone (*Release 1.2* in ``runs/``), in
+which every check passed:
 
-- the whole sign-off of both levels with ``--release``
-- own checks, ``make checks``, the scan shift simulation among them
+- the whole sign-off of both ECO'd levels with ``--release``
+- own checks, ``make checks`` on the ECO'd databases, the scan shift
+  simulation among them
 - the hand-off set of the same run, described below
 
-A figure from an earlier run names that run. Release 1.0 (commit 39a609a)
-has its figures in its own release run record (*Release 1.0* in ``runs/``).
+A figure from an earlier run names that run. Release 1.1 (commit ba7ebc5)
+gated the lane's clocks for power, and release 1.0 (commit 39a609a) was the
+first; each has its figures in its own release run record (*Release 1.1*
+and *Release 1.0* in ``runs/``).
+
+Changes in release 1.2
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - change from release 1.1
+   * - function
+     - ``ERRORS[2] LOCK_LOST`` in every lane, W1C, reset 0 (*Kabru-CDR
+       interface*, "CDR" and the register map). Firmware that wrote 1 to
+       bit 2 of ``ERRORS`` now clears this bit; it read 0 before. No other
+       register, port or behaviour changes.
+   * - pins, pin order, outlines
+     - none, at either level (the sign-off's frozen check holds pins, pin
+       order, outline and the placement of every unchanged cell)
+   * - clocks, modes, budgets, supplies
+     - none. The hand-off SDCs are written again from the ECO'd databases
+       with the same budgets. The lane's two files are release 1.1's byte
+       for byte. The top's core_clk and scan_clk port budgets name another
+       register clock pin as ``-reference_pin``, the one that the sign-off
+       helper picked on the ECO'd database.
+   * - ``cdr_lane`` netlist, DEF, database, SPEF, GDS, Liberty
+     - 109 cells added (two flops and their cones) within a window of
+       about 8.6 um around ``u_regs.reg_rdata[2]``, 12 gates removed, no
+       cell moved or resized; sign-off counts 215 nets whose wires changed.
+       The Liberty views are written again from the ECO'd database, and
+       their tables differ from release 1.1's.
+   * - ``cdr_lane`` and ``kabru_cdr`` abstracts (LEF), pin lists
+     - the same files as release 1.1's, byte for byte
+   * - ``kabru_cdr`` netlist, DEF, database, SPEF, GDS, Liberty
+     - one ``BUFx12f`` at lane 0's SRAM clock pin and the two nets it
+       splits; the GDS holds the ECO'd lane
+   * - scan chains
+     - two more flops in each lane's core_clk segment, so every chain is two
+       flops and two inversions longer; which chains leave inverted is
+       unchanged (*Scan*)
+   * - SRAM clock pins
+     - at most 54.8 ps of slew at TT (lane 1's) where release 1.1 had
+       78.1 ps at lane 0's (*Clocks*)
 
 Hand-off set
 ------------
 
-``make handoff`` copies each level's set into ``build/handoff/kabru_cdr``
-and ``build/handoff/cdr_lane``. The chip places ``kabru_cdr`` alone. Its GDS
+``make handoff`` copies each level's set of release 1.2 into
+``build/handoff/kabru_cdr`` and ``build/handoff/cdr_lane``, and ``make
+handoff-1.1`` writes release 1.1's from the rebuilt release 1.1 databases
+into ``build/handoff-1.1``. The chip places ``kabru_cdr`` alone. Its GDS
 already holds the lanes' layout, but its netlist and SPEF hold each lane as
 an instance of ``cdr_lane``, so a flat netlist or flat parasitics need the
 lane's set too.
@@ -81,10 +128,10 @@ database in the flow's own timing session and writes what the timer then
 holds. Every object list is expanded, each such budget carries
 ``-reference_pin`` on the register clock pin that the helper picked, and the
 driving cells name no library. The pins are listed in
-``build/handoff-sdc/LEVEL.write.log``. Sign-off picks its pin afresh at each
+``build/eco1/handoff-sdc/LEVEL.write.log`` (release 1.1: ``build/handoff-sdc-1.1``). Sign-off picks its pin afresh at each
 corner with the parasitics read, so its port slacks can differ from the
-hand-off SDC's by several ps (at the top in the release run, +8.3 ps of
-setup at SS in sign-off against +14.5 ps in the flow's session).
+hand-off SDC's by several ps (at the top in the release run, +9.1 ps of
+setup at SS in sign-off against +7.4 ps in the flow's session).
 
 ``make handoff`` tests the hand-off SDCs before it writes a level's
 manifest. A clean session of the flow's own timer reads each one with only
@@ -100,10 +147,13 @@ credits clock reconvergence pessimism between a ``-reference_pin`` and the
 capturing register (18.5 ps at FF to 37.5 ps at SS on the top's
 ``s_axi_wdata`` hold paths, in a query on release 1.1's hand-off set). It also takes the kit's clock gates, held open
 by ``scan_en`` in shift mode, through their conditional falling arc alone
-and leaves the registers behind them untimed. On the release 1.1
-databases its worst slacks at the lane lie within 0.13 ps of the flow's,
-and at the top its worst hold slacks in shift mode lie 14.4 ps (SS) and
-6.3 ps (TT) above the flow's, the others within 1.5 ps.
+and leaves the registers behind them untimed. On the release 1.2
+databases its worst slacks at the lane lie within 0.12 ps of the flow's
+but one: setup at SS, +17.95 ps against the flow's +9.18 ps, on
+``u_regs.address[2]`` to ``u_regs.reg_rdata[23]``, a path that ECO 1's
+read cone lengthened, where OpenSTA credits 17.7 ps of clock reconvergence
+pessimism. At the top its worst hold slacks in shift mode lie 14.4 ps (SS)
+and 6.3 ps (TT) above the flow's, the others within 1.5 ps.
 ``make test-handoff-sdc`` shows the test failing on a core-side budget 1 ps
 off and on a helper sourced again.
 
@@ -188,8 +238,8 @@ Clocks
    * - ``core_clk``
      - 888.9 ps
      - chip PLL, with its tree balanced to our mean arrival (below)
-     - 415.3 to 483.5 ps from the port to the registers through the
-       hierarchy (limit 595), skew 68.2 ps (limit 100), own checks
+     - 415.3 to 480.0 ps from the port to the registers through the
+       hierarchy (limit 595), skew 64.7 ps (limit 100), own checks
    * - ``rx_clk<i>``
      - 994 ps at the fastest
      - lane i's AFE, 1.0 GHz up to +0.6% with spread spectrum, asynchronous
@@ -201,7 +251,7 @@ Clocks
      - 5 ns
      - tester, shift mode only. In functional mode ``test_mode`` is 0 and
        scan_clk may stand still.
-     - mean arrival at the top's port registers 480.8 ps, whole
+     - mean arrival at the top's port registers 480.2 ps, whole
        sign-off
 
 The AXI, ``cfg_phase`` and ``mc_*`` budgets count from the mean clock
@@ -217,17 +267,24 @@ The whole sign-off gives these means:
      - TT
      - FF
    * - ``core_clk``, func
-     - 440.1 ps
-     - 322.4 ps
-     - 257.3 ps
+     - 439.5 ps
+     - 322.1 ps
+     - 257.1 ps
    * - ``cfg_clk``, func
      - 324.5 ps
      - 227.9 ps
      - 173.9 ps
    * - ``scan_clk``, shift
-     - 480.8 ps
-     - 350.4 ps
-     - 277.3 ps
+     - 480.2 ps
+     - 350.1 ps
+     - 277.1 ps
+
+The SRAMs' clock pins hang on the core_clk tree of the top. Sign-off's
+clock slew check counts the registers' clock pins, so the project's own
+check measures the SRAMs' (``make check-sram-clock-slew``, at most 60 ps at
+TT). In release 1.2 the worst is lane 1's SRAM at 54.8 ps (67.6 ps at SS),
+and lane 0's, 78.1 ps in release 1.1, is 18.8 ps (26.3 ps at SS) behind its
+new buffer.
 
 cfg_clk and cfg_phase
 ~~~~~~~~~~~~~~~~~~~~~
@@ -301,7 +358,7 @@ Functional mode:
      -
 
 In the whole sign-off the closest port path was ``mc_frame_strobe`` in
-(+8.3 ps setup at SS), the worst setup slack of any path to a register at
+(+9.1 ps setup at SS), the worst setup slack of any path to a register at
 SS. Every output had at least +69.4 ps (``afe5_dfe[41]``).
 
 In shift mode ``scan_en`` holds every scan flop on its scan input and every
@@ -434,7 +491,7 @@ levels, because their drops add:
      - run
    * - ``kabru_cdr``, bumps to the lanes' pins
      - 1.75%
-     - 1.02% (7.16 mV, at ``u_lane7``)
+     - 1.02% (7.17 mV, at ``u_lane7``)
      - 1.14% (7.96 mV, at ``u_lane0``)
      - release run, whole sign-off
    * - ``kabru_cdr``, its own cells and SRAMs only
@@ -452,8 +509,8 @@ The partial run counted the lanes at no current, so its figure shows the
 top's grid alone. The whole sign-off counts each lane at its own run's
 power.
 
-In the whole sign-off the workload at TT took 90.8 mW. Of these, the eight
-lanes took 61.1 mW (7.64 mW each, from the lane's sign-off), the eight
+In the whole sign-off the workload at TT took 90.9 mW. Of these, the eight
+lanes took 61.2 mW (7.65 mW each, from the lane's sign-off), the eight
 SRAMs 28.0 mW, since each counts at its view's figure plus 3 mW, and the
 top's own cells 1.7 mW.
 
@@ -466,7 +523,9 @@ enable of the clock gates), ``scan_clk``, ``scan_in[7:0]`` and
 ``scan_out[7:0]``.
 
 Chain i enters at ``scan_in[i]`` and runs through lane i: its rx_clk
-segment, a lockup latch, then its core_clk segment, 4,648 flops in all. It
+segment, a lockup latch, then its core_clk segment, 4,650 flops in all
+(4,648 in release 1.1; ECO 1 stitched its two new flops into the core_clk
+segment). It
 goes on through the top's scan flops in lane i's column of the die, a
 cfg_clk segment and then a core_clk segment with a lockup latch between them
 where both are present, and leaves at ``scan_out[i]`` through a buffer. Each
@@ -482,41 +541,41 @@ each lane's synchronizers stay off the chains.
      - lockup latches
      - inversions
    * - 0
-     - 5,115
-     - 1
-     - 5,151
-   * - 1
-     - 5,172
-     - 1
-     - 5,214
-   * - 2
-     - 5,185
-     - 1
-     - 5,225
-   * - 3
-     - 5,287
-     - 2
-     - 5,333
-   * - 4
      - 5,117
+     - 1
+     - 5,153
+   * - 1
+     - 5,174
+     - 1
+     - 5,216
+   * - 2
+     - 5,187
+     - 1
+     - 5,227
+   * - 3
+     - 5,289
      - 2
-     - 5,155
+     - 5,335
+   * - 4
+     - 5,119
+     - 2
+     - 5,157
    * - 5
-     - 5,213
+     - 5,215
      - 1
-     - 5,253
+     - 5,255
    * - 6
-     - 5,146
+     - 5,148
      - 1
-     - 5,186
+     - 5,188
    * - 7
-     - 5,104
+     - 5,106
      - 1
-     - 5,140
+     - 5,142
 
 A bit leaves inverted where the count of inversions is odd (chains 0, 2, 3,
 4 and 5). The scan shift check (own checks) shifted a random pattern
-through all eight chains of the final netlists, 41,339 flops, with
+through all eight chains of the final netlists, 41,355 flops, with
 ``test_mode`` and ``scan_en`` at 1. Every other input but ``scan_clk`` and
 ``scan_in``, 55 ports of 1,119 bits with the resets, ``core_clk`` and the
 AFE clocks among them, took a fresh random value in each phase of every
@@ -529,17 +588,21 @@ Limitations and open items
 
 - Only shift is constrained. No scan capture mode is timed.
 - Flat timing counts the top's port budgets from the top's own registers,
-  as the timing view does. Counted from every register of the block,
-  ``scan_out[4]`` would lack 4.4 ps of output hold at FF (one endpoint, in
-  the record *Static functional pins in shift mode*), so a chip that counts
-  the scan ports from the lanes' registers must allow for it.
+  as the timing view does. Counted from every register of the block
+  (``make eco-flat-timing-block``), every output meets hold at FF in shift
+  on the release 1.2 databases, the worst ``scan_out[2]`` at +4.8 ps, so
+  ``scan_out[4]`` has at least that; in release 1.0 it lacked 4.4 ps (the
+  record *Static functional pins in shift mode*). A chip that counts the
+  scan ports from the lanes' registers keeps less margin than the view
+  shows.
 - The SRAM figures are estimates (see *Estimates*), and its GDS is empty.
-- DRC ran on the windows that sign-off draws. The release run's draw and
-  further seeds on the release 1.1 databases covered all 64 of the lane's
-  windows in 6 draws and 471 of the top's 649 in 14, all clean.
+- DRC ran on the windows that sign-off draws. On the release 1.2
+  databases, five draws covered all 64 of the lane's windows, and the top's
+  one draw 130 of its 649, all clean; that draw missed the window of the
+  top's new SRAM clock buffer. On release 1.1's, 14 draws had covered 471
+  of the top's windows (*Release 1.2*, "DRC draws").
 - The die is 5.72:1 against about 6:1, because the partitions abut and the
   channel follows from the top's 52% utilization.
-- In the release run, 28 of 30 mutants (19 of 20 in control logic) were
-  caught at the lane and 29 of 30 (20 of 20) at the top. The survivors and
-  why they stand are in the record *Lane power, release 1.1*. The
-  testbench is locked for release 1.1, so none of them has a new test.
+- In the release run, 29 of 30 mutants (19 of 20 in control logic) were
+  caught at the lane and 30 of 30 (20 of 20) at the top. The lane's
+  survivors, 9 and 93, and why they stand are in the record *Release 1.0*.

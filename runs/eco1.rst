@@ -231,7 +231,76 @@ survivors of release 1.1 caught. Seventeen hand-made mutations of the
 changed lines were each caught by ``test=lock_lost``; no drawn mutant
 landed on them.
 
-Still to do for release 1.2: ``make signoff`` with ``--record`` at a commit
-with the whole patch, then ``make signoff SIGNOFF_FLAGS=--release`` on a
-fresh clone, ``runs/release_1_2.rst``, the integration notes and the
-README's tables.
+**Record run at 590c581** (``make signoff``, default ``--record``, fresh
+clone into an empty build folder, 22 December from 13:01 to 15:25): both
+ECO configurations gave SIGNOFF PASS and wrote their rows into
+``runs/signoff.csv``, with the figures of the release run (*Release 1.2*).
+The rebuilt release 1.1 final DEF, database, netlist and SPEF had release
+1.1's checksums again. The own checks, the Gray-bus report, the
+final-netlist workload and the ECO's hand-off set passed. On the same
+build: ``make eco-flat-timing-block`` (every output meets hold in shift at
+FF with the budgets counted from every register, worst ``scan_out[2]`` at
++4.8 ps), ``make eco-placed-cells`` (README, Size) and the lane's DRC draws
+of seeds 2 to 5 (*Release 1.2*, "DRC draws").
+
+**Release run** at 26b32f6: *Release 1.2*. A first start at 64f78db stopped
+in its layout step after 16 minutes, because ``make``'s base targets still
+asked for ``handoff``, which now names release 1.2's set and needs the ECO's
+databases (fixed in 26b32f6).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane 1.1
+     - lane 1.2
+     - top 1.1
+     - top 1.2
+   * - cells added / removed / moved / resized
+     -
+     - 109 / 12 / 0 / 0 (estimate 109, goal at most 218)
+     -
+     - 1 / 0 / 0 / 0 (estimate 1, goal at most 2)
+   * - nets rerouted
+     -
+     - 215
+     -
+     - 2
+   * - setup / hold WNS, sign-off
+     - +23.9 / +8.2 ps
+     - +23.4 / +8.2 ps
+     - +8.3 / +10.4 ps
+     - +9.1 / +10.4 ps
+   * - power at TT
+     - 7.644 mW
+     - 7.648 mW
+     - 90.83 mW
+     - 90.86 mW
+   * - static IR drop
+     - 0.18%
+     - 0.18%
+     - 1.14%
+     - 1.14%
+   * - worst SRAM clock pin slew, TT
+     -
+     -
+     - 78.1 ps (lane 0's)
+     - 54.8 ps (lane 1's; lane 0's 18.8 ps)
+   * - flat setup / hold
+     - +2.8 / +8.2 ps
+     - +3.7 / +8.2 ps
+     -
+     -
+   * - scan flops on the chains
+     - 41,339
+     - 41,355
+     -
+     -
+   * - utilization
+     - 58.25%
+     - 58.40%
+     - 51.97%
+     - 51.97%
