@@ -242,9 +242,9 @@ Clocks
        hierarchy (limit 595), skew 64.7 ps (limit 100), own checks
    * - ``rx_clk<i>``
      - 994 ps at the fastest
-     - lane i's AFE, 1.0 GHz up to +0.6% with spread spectrum, asynchronous
-       to all other clocks. The AFE budgets count from its edge at the pin,
-       so nothing needs balancing against it.
+     - lane i's AFE, 1.0 GHz ±0.6 % with spread spectrum (994 to 1006 ps),
+       asynchronous to all other clocks. The AFE budgets count from its
+       edge at the pin, so nothing needs balancing against it.
      - 112.4 to 155.3 ps from the pin to the lane's registers, skew
        42.9 ps (limit 80), own checks
    * - ``scan_clk``
@@ -303,7 +303,9 @@ core cycles. A slip of ``cfg_phase`` by one cycle holds cfg_clk one extra
 core cycle and sets ``PHASE_MISMATCH``, and never shortens a phase. Note
 that cfg_clk runs only while ``cfg_phase`` alternates. A ``cfg_phase`` held
 at either level stops cfg_clk, and with it the AXI slave and the release of
-its resets.
+its resets. What the AXI master must do across a slip, hold or restart is
+given in *Kabru-CDR interface*, "Where requests meet", row ``cfg_phase``
+mismatch.
 
 Port budgets
 ------------

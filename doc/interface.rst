@@ -45,7 +45,7 @@ Clocks and resets
    * - ``rx_clk<i>`` / ``rx_clk``
      - lane i's AFE
      - 994 ps at the fastest
-     - 1.0 GHz up to +0.6 % with spread spectrum, asynchronous to all others
+     - 1.0 GHz ±0.6 % with spread spectrum (994 to 1006 ps), asynchronous to all others
    * - ``scan_clk``
      - tester
      - 5 ns
@@ -414,13 +414,15 @@ and advances a 5-bit Gray pointer. The read side pops whenever its
 synchronized copy of the write pointer shows a word. A word that would
 overwrite an unread entry is dropped and sets the sticky ``OVERFLOW`` bit.
 
-Frame start: the lane toggles a core_clk register on every ``frame_strobe``;
-the toggle is synchronized into rx_clk, and the first word written after a
-change, two rx_clk cycles later, carries the frame-start flag. The delay
-keeps the words that pile up behind a waiting frame-start word within the 16
-entries. The lane stores ``frame_index`` with the
-strobe and schedules a release exactly ``DESKEW_DELAY`` (20) core cycles after
-the cycle in which ``frame_strobe`` was high at its pin.
+Frame start: the lane toggles a core_clk register on every ``frame_strobe``,
+and the toggle is synchronized into rx_clk. The toggle changes at the end of
+the core cycle after the strobe. The word captured at the fifth rx_clk edge
+after that change carries the frame-start flag, or at the sixth when the
+synchronizer's first stage misses the change. The delay keeps the words that
+pile up behind a waiting frame-start word within the 16 entries. The lane
+stores ``frame_index`` with the strobe and schedules a release exactly
+``DESKEW_DELAY`` (20) core cycles after the cycle in which ``frame_strobe``
+was high at its pin.
 
 - A frame-start word that reaches the head while a release is scheduled
   waits there and is presented in the release cycle, with the stored index.
@@ -439,11 +441,11 @@ reset. The rx half stops writing at once on its own reset, and clears its
 pointer and entries while it sees the core half in reset, so that the reader
 never takes cleared entries for new words. The core half leaves reset only
 when its causes have been gone for 16 cycles and it has seen the rx half in
-reset, so both halves were reset and the rx half always leaves reset after
-the core half. A strobe is taken only while the buffer is out of reset. AFE words are dropped while
-either half is in reset. On release the rx edge detector loads its
-synchronizer's value, so no frame-start flag appears without a new strobe.
-After a reset the lane is not aligned and joins at the next strobe.
+reset, so both halves were reset and the rx half always leaves reset after the
+core half. A strobe is taken only while the buffer is out of reset. AFE words
+are dropped while either half is in reset. On release the rx edge detector
+loads its synchronizer's value, so no frame-start flag appears without a new
+strobe. After a reset the lane is not aligned and joins at the next strobe.
 
 The activity detector counts core cycles since the last change of a toggle
 that rx_clk flips every cycle; eight core cycles with no change mark rx_clk as
@@ -477,9 +479,12 @@ symbols (symbols before k = 0 come from earlier words):
 
 Each integrator has 10 fraction bits below its weight:
 ``acc = sat(acc + (c << STEP))`` with its group's step from ``LMS_STEP``, and
-saturation at the ends of the weight's range. The weight is ``acc >> 10``. An
+saturation at ``min << 10`` and at ``(max << 10) + 1023``, where min and max
+are the weight's ends. The weight is ``acc >> 10``. An
 integrator holds while ``freeze`` is 1, while the sequencer does not enable
-it, and while the words are not valid for it (see the sequencer). Symbol
+it, and while the words are not valid for it (see the sequencer). Freeze and
+the sequencer's enables are taken with each word as it is presented, and its
+correlations reach the integrators four core cycles later. Symbol
 history comes from the last presented word, across any dropped words. Writing a
 weight register sets ``acc = value << 10``. Weights reach the AFE pins
 through the configuration handshake.
@@ -487,29 +492,34 @@ through the configuration handshake.
 Adaptation sequencer
 ~~~~~~~~~~~~~~~~~~~~
 
-With ``ADAPT_EN`` set, the sequencer runs: LEVEL (error-slicer level and
-the three thresholds, ``STEP_WORDS`` words), WAIT_LOCK, CTLE (``STEP_WORDS``),
-DFE (``STEP_WORDS``), then TRACK. The level and threshold integrators start
-first, because the phase detector has no gain while the level is far off, and
-keep running in every later state. CTLE integrates only in CTLE and TRACK,
-the DFE taps only in DFE and TRACK. ``ADAPT_DONE`` is set on entering TRACK.
-Clearing ``ADAPT_EN`` returns to IDLE, where every integrator holds.
+With ``ADAPT_EN`` set, the sequencer runs: LEVEL (error-slicer level and the
+three thresholds, ``STEP_WORDS`` words), WAIT_LOCK, CTLE (``STEP_WORDS``), DFE
+(``STEP_WORDS``), then TRACK. ``STEP_WORDS`` counts every presented word, also
+while freeze holds the integrators, and 0 passes LEVEL, CTLE and DFE at once.
+The level and threshold integrators start first, because the phase detector
+has no gain while the level is far off, and keep running in every later state.
+CTLE integrates only in CTLE and TRACK, the DFE taps only in DFE and TRACK.
+``ADAPT_DONE`` is set on entering TRACK. It is kept through a loss of lock and
+cleared with ``ADAPT_EN``. Clearing ``ADAPT_EN`` returns to IDLE, where every
+integrator holds.
 
 Loss of lock, an rx reset or a stopped rx_clk while in CTLE, DFE or TRACK
 holds CTLE and DFE, blanks level statistics, discards its partial period and
 returns to WAIT_LOCK; the sequencer resumes its state after lock, the
 acknowledge of the resent values and ``SETTLE`` words.
 
-With ``SWEEP_EN`` set and the sequencer in TRACK, the monitor offset steps
-through 0 to 63 and wraps, staying ``DWELL`` periods at each. After each offset
-change level statistics are blanked until the handshake that carried the new
-offset is acknowledged and ``SETTLE`` words (at least 32) have been presented.
+With ``SWEEP_EN`` set the offset sent is the sweep's. It is 0 from the write
+that sets ``SWEEP_EN``, steps only in TRACK, through 0 to 63 and wrapping,
+staying ``DWELL`` periods at each, and holds in every other state. With
+``SWEEP_EN`` clear the offset sent is ``MON_OFFSET``. Level statistics run
+whenever the sequencer is in TRACK. After each change of the offset sent, by
+the sweep or by a ``MON_OFFSET`` write, level statistics are blanked until
+the handshake that carried the new offset is acknowledged and ``SETTLE``
+words (at least 32) have been presented.
 The floor covers the 16 words that the elastic buffer can hold when the
 acknowledge returns, since a frame release can leave it nearly full, and 16
 more for the AFE, which must apply a new offset within 8 rx_clk cycles of
 its pins, and for the capture and synchronizer stages.
-With ``SWEEP_EN`` clear the offset is ``MON_OFFSET`` and level statistics run
-whenever the sequencer is in TRACK.
 
 Level statistics
 ~~~~~~~~~~~~~~~~
@@ -522,7 +532,7 @@ previous period's updates are still waiting for ``hist_ready``, the current
 period goes on accumulating past its length, so no count is lost; it closes
 at the first word after the updates are gone. The 16-bit counts saturate at
 0xFFFF. Blanking discards the partial period and starts a new one when it
-ends.
+ends. A new ``PERIOD`` takes effect from the next period.
 
 Configuration handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -609,7 +619,7 @@ depends on it.
      - STATUS
      - RO
      - 0
-     - [0] ALIGNED, [1] RX_ACTIVE (0 while rx_clk is stopped or in reset), [2] EB_RESET, [3] ADAPT_DONE, [6:4] sequencer state (0 IDLE, 1 LEVEL, 2 WAIT_LOCK, 3 CTLE, 4 DFE, 5 TRACK), [7] HANDSHAKE_BUSY
+     - [0] ALIGNED, [1] RX_ACTIVE (0 while rx_clk is stopped or in rx reset, following within 14 core cycles), [2] EB_RESET, [3] ADAPT_DONE, [6:4] sequencer state (0 IDLE, 1 LEVEL, 2 WAIT_LOCK, 3 CTLE, 4 DFE, 5 TRACK), [7] HANDSHAKE_BUSY; ``ALIGNED`` clears one core cycle after ``EB_RESET`` sets
    * - 0x21
      - RX_STATUS
      - RO
@@ -634,11 +644,11 @@ depends on it.
      - FRAME_WORDS
      - RO
      - 0
-     - words presented from the last frame-start word up to the one before it, counting the earlier frame-start word; 0 until two frame-start words have been presented in a row while aligned
+     - words presented from the last frame-start word up to the one before it, counting the earlier frame-start word; 0 until two frame-start words have been presented in a row while aligned; a buffer reset leaves it as it was
 
 Any other address answers reg_err; a write to an RO register answers reg_err
-and changes nothing. A write to ``MON_OFFSET`` reads back at once; it reaches
-the AFE through the handshake.
+and changes nothing. With ``SWEEP_EN`` clear, a write to ``MON_OFFSET`` reads
+back at once; it reaches the AFE through the handshake.
 
 Top behaviour
 -------------
@@ -661,9 +671,10 @@ One read and one write may be outstanding. The slave takes the address and
 data of a write in either order, or together. The bridge turns each access
 into one register-bus request and returns one response. When a read and a
 write are both waiting, the older goes first; accepted in the same cycle, the
-write goes first, so a read of the same register returns the written value.
-Responses: OKAY, or SLVERR for a refused access (decode error, reg_err, wstrb
-other than 4'hF, core reset). Read data is 0 with SLVERR.
+write goes first, so a read of the same register returns the written value. A
+write is accepted in the cycle its second half is taken. Responses: OKAY, or
+SLVERR for a refused access (decode error, reg_err, wstrb other than 4'hF,
+core reset). Read data is 0 with SLVERR.
 
 Address map
 ~~~~~~~~~~~
@@ -674,7 +685,7 @@ Address map
    * - byte address
      - target
    * - 0x0000 to 0x00FF
-     - top registers
+     - top registers; addresses without a register answer SLVERR
    * - 0x1000 + 0x100·i
      - lane i, register at ``reg_addr = addr[7:2]``
    * - 0x8000 + 0x800·i
@@ -754,6 +765,8 @@ during a clear) and are applied by read-modify-write: a read slot, then a
 write slot. Register reads and writes of bins use free slots; updates come
 first. Every operation on a bin passes one in-flight compare, so operations
 on one bin take effect in the order they were accepted and none is lost.
+Each engine has its own holding registers. Core reset empties the read tag
+and sets the write-holding register to 0.
 
 - Update: both counts grow by the update's counts. An update that would take
   the sample count past 2^32-1 is not applied, so a bin stops counting with
@@ -798,8 +811,14 @@ Where requests meet
        leaves reset
    * - ``cfg_phase`` mismatch
      - cfg_clk is held one core cycle and ``PHASE_MISMATCH`` is set; no
-       phase is shortened
+       phase is shortened. cfg_clk follows ``cfg_phase`` two core cycles
+       late, so one cfg_clk edge then differs from the AXI master's clock.
+       The master must keep the port idle, with no valid and no access
+       outstanding, across any slip, hold or restart of ``cfg_phase``.
    * - weight register write while the integrator runs
      - the write wins in its cycle; integration continues from the written value
    * - ``HIST_CLEAR`` while updates wait
      - the clear runs first; waiting updates are then applied to the cleared RAM
+   * - ``HIST_CLEAR`` of a lane whose clear runs
+     - a second clear follows it. Written while a clear waits to start, it
+       joins that clear
