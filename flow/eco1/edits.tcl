@@ -3,6 +3,10 @@
 # stage reports and the sign-off [frozen] exceptions
 set ::eco_changes {}
 
+# New flops with their clock peers, and the old D nets of rewired registers
+set ::eco_new_flops [dict create]
+set ::eco_old_d [dict create]
+
 proc eco_record {kind name master reason} {
   lappend ::eco_changes [list $kind $name $master $reason]
 }
@@ -78,6 +82,8 @@ proc eco_distance {a b} {
 proc eco_apply_cones {file prefix} {
   uplevel #0 [list source $file]
   set block [ord::get_db_block]
+  eco_match_registers
+
 
   # Nets of the cones by their synthesized name
   set nets [dict create]
@@ -177,6 +183,37 @@ proc eco_apply_cones {file prefix} {
     $iterm connect [dict get $nets $d_net]
   }
   return [list $registers $gates]
+}
+
+# A register whose synthesized name changed with its RTL (an enable added or a
+# reset taken off) is the one instance of the start database with the same
+# name up to the cell suffix. It takes the new name, so that the netlist's
+# registers keep the patched synthesis's names, and its cone joins as for
+# any register that exists.
+proc eco_match_registers {} {
+  set block [ord::get_db_block]
+  foreach register $::eco_registers {
+    set name [lindex $register 0]
+    if {[$block findInst $name] ne "NULL" || [string first \$ $name] < 0} {
+      continue
+    }
+    set base [string range $name 0 [string first \$ $name]]
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[string equal -length [string length $base] $base [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] == 1} {
+      set inst [lindex $found 0]
+      set old [$inst getName]
+      if {![$inst rename $name]} {
+        error "eco: $old cannot take the name $name"
+      }
+      eco_record renamed $name [[$inst getMaster] getName] "was $old, the name of the unpatched synthesis"
+      puts "eco: $old renamed $name"
+    }
+  }
 }
 
 # Clock of a new flop: the leaf net of the nearest register of its own unit
@@ -455,7 +492,7 @@ proc eco_hold_misses {scenes changed margin} {
         dict set ::eco_other_misses $name $slack
         continue
       }
-      if {![dict exists $misses $name] || [dict get $misses $name 1] > $slack} {
+      if {![dict exists $misses $name] || [lindex [dict get $misses $name] 1] > $slack} {
         dict set misses $name [list $pin $slack]
       }
     }
@@ -469,11 +506,21 @@ proc eco_hold_buffers {misses master prefix} {
   dict for {name miss} $misses {
     lassign $miss pin slack
     set index [incr ::eco_hold_index]
-    set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $master \
-      -buffer_name ${prefix}hold_$index -net_name ${prefix}hold_${index}_net]
-    set inst [[ord::get_db_block] findInst ${prefix}hold_$index]
-    set sink [[sta::sta_to_db_pin $pin] getInst]
-    $inst setLocation {*}[[$sink getBBox] ll]
+    insert_buffer -load_pins [list $pin] -buffer_cell $master \
+      -buffer_name ${prefix}hold_$index -net_name ${prefix}hold_${index}_net
+    # The new buffer drives the pin, under the name given or one with a number added
+    set load [sta::sta_to_db_pin $pin]
+    set inst NULL
+    foreach iterm [[$load getNet] getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      error "eco: no $master in front of $name after insert_buffer"
+    }
+    set sink [$load getInst]
+    $inst setLocation [[$sink getBBox] xMin] [[$sink getBBox] yMin]
     $inst setPlacementStatus PLACED
     eco_record added [$inst getName] $master [format "hold buffer at %s (%.1f ps)" $name $slack]
     lappend added $inst

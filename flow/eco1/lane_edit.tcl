@@ -5,7 +5,7 @@ source flow/common/scenes.tcl
 source flow/common/layout.tcl
 source flow/common/scan.tcl
 source flow/cdr_lane/setup.tcl
-source flow/eco1/lane.tcl
+source [env_or ECO_SETTINGS flow/eco1/lane.tcl]
 source flow/eco1/edits.tcl
 stage_start
 file mkdir $eco_dir/reports $layout_dir/route/reports
@@ -53,6 +53,12 @@ eco_legalize $new_cells
 # SCAN
 set new_flops [lmap name [dict keys $eco_new_flops] {$block findInst $name}]
 eco_stitch $new_flops $eco_chain_clock
+
+# FURTHER EDITS
+# Edits that no register cone carries, each with its own placement
+if {[info exists eco_extra_edits]} {
+  source $eco_extra_edits
+}
 
 # HOLD
 # Timed with wires estimated from placement, before routing

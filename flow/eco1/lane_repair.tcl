@@ -4,7 +4,7 @@ source flow/common/stage.tcl
 source flow/common/scenes.tcl
 source flow/common/layout.tcl
 source flow/cdr_lane/setup.tcl
-source flow/eco1/lane.tcl
+source [env_or ECO_SETTINGS flow/eco1/lane.tcl]
 source flow/eco1/edits.tcl
 stage_start
 set route_dir $layout_dir/route
