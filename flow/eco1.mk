@@ -159,15 +159,13 @@ eco-flat-timing-block:
 eco-placed-cells:
 	$(MAKE) --no-print-directory $(eco_check_vars) PLACED_LANE_COUNTS=$(ECO_LANE_SYNTH)/$(LANE).counts.txt placed-cells
 
-# 'make handoff' writes the set of the current release, 1.2, into
-# build/handoff; 'make handoff-1.1' writes release 1.1's from the rebuilt
-# databases into build/handoff-1.1, so that its manifest can be held to the
-# release's.
+# Release 1.2's set, into build/handoff-1.2 ('make handoff-1.2'), and
+# release 1.1's from the rebuilt databases into build/handoff-1.1 ('make
+# handoff-1.1'), so that each can be held to its release's manifest.
 eco-handoff:
-	$(eco_make) HANDOFF=$(BUILD)/handoff HANDOFF_SDC_DIR=$(ECO)/handoff-sdc handoff-levels
+	$(eco_make) HANDOFF=$(BUILD)/handoff-1.2 HANDOFF_SDC_DIR=$(ECO)/handoff-sdc handoff-levels
 
 ifndef ECO_INNER
-handoff: eco-handoff
 handoff-1.1: handoff-levels
 endif
 

@@ -287,8 +287,9 @@ test-pin-order:
 # Each level's set for chip integration, copied from where its stage wrote it,
 # and a manifest of every file in the folder with its size and sha256. These
 # rules write release 1.1's set from the rebuilt databases into
-# build/handoff-1.1; ECO 1 runs them on its own folder into build/handoff
-# (flow/eco1.mk), which 'make handoff' writes.
+# build/handoff-1.1. ECO 1 runs them on its own folders into
+# build/handoff-1.2 (flow/eco1.mk), and ECO 2 into build/handoff
+# (flow/eco2.mk), which 'make handoff' writes.
 HANDOFF      = $(BUILD)/handoff-1.1
 LANE_HANDOFF = $(HANDOFF)/$(LANE)
 TOP_HANDOFF  = $(HANDOFF)/$(TOP)
