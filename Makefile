@@ -197,7 +197,7 @@ so-signoff-top:
 	$(SIGNOFF) run signoff/$(SIGNOFF_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_TOP)
 
 so-checks:
-	$(MAKE) --no-print-directory eco2-checks
+	$(MAKE) --no-print-directory eco2-checks eco2-top-unchanged test-eco2-top-unchanged
 
 so-gray-report:
 	$(MAKE) --no-print-directory eco2-gray-report

@@ -130,6 +130,27 @@ $(ECO2_TOP_FINAL)/$(TOP).odb: $(ECO2_TOP)/route/eco.odb flow/kabru_cdr/final.tcl
 	$(eco2_make) final-top
 endif
 
+# UNCHANGED TOP
+# The top's final DEF, netlist and SPEF must equal release 1.2's (ECO 1's),
+# since ECO 2 changes only the lanes inside it. TOP_UNCHANGED_FROM names the
+# folder they are held to; test-eco2-top-unchanged points it at release 1.1's
+# top, which must fail.
+TOP_UNCHANGED_FROM ?= $(ECO_TOP_FINAL)
+
+.PHONY: eco2-top-unchanged test-eco2-top-unchanged
+eco2-top-unchanged: $(ECO2_TOP_FINAL)/$(TOP).odb
+	@for suffix in def v spef; do \
+	  if cmp -s $(TOP_UNCHANGED_FROM)/$(TOP).$$suffix $(ECO2_TOP_FINAL)/$(TOP).$$suffix; then \
+	    echo "$(TOP).$$suffix equals $(TOP_UNCHANGED_FROM)/$(TOP).$$suffix"; \
+	  else \
+	    echo "FAIL $(ECO2_TOP_FINAL)/$(TOP).$$suffix differs from $(TOP_UNCHANGED_FROM)/$(TOP).$$suffix, or one is missing"; \
+	    exit 1; \
+	  fi; \
+	done
+
+test-eco2-top-unchanged: $(ECO2_TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).odb
+	! $(MAKE) --no-print-directory TOP_UNCHANGED_FROM=$(TOP_FINAL) eco2-top-unchanged
+
 # OWN CHECKS, REPORTS AND HAND-OFF OF THE ECO
 ECO2_CHECK_LOGS = $(ECO2)/checks
 eco2_check_vars = CHECK_LANE_FINAL=$(ECO2_LANE_FINAL) CHECK_TOP_FINAL=$(ECO2_TOP_FINAL) \

@@ -20,16 +20,22 @@ lib = { slow = "$lane_views/cdr_lane.ss.lib", typical = "$lane_views/cdr_lane.tt
 report = "build/signoff/cdr_lane_eco2/report.json"
 
 # FROZEN
-# Release 1.2's routed top as make rebuilds it. The ECO leaves the top's own
-# cells and wires as they are and changes only the lanes inside.
+# The ECO leaves the top's own cells and wires as they are: its final DEF,
+# netlist and SPEF are release 1.2's byte for byte (make
+# eco2-top-unchanged). The check refuses a start equal to the final layout,
+# so the start is release 1.1's routed top as make rebuilds it, with ECO 1's
+# buffer at lane 0's SRAM clock pin as the one exception.
 [frozen]
-start = "build/eco1/kabru_cdr/final/kabru_cdr.def"
+start = "build/kabru_cdr/final/kabru_cdr.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["sram_clock_buffer*", "gen_hist[0].u_engine.u_ram.u_sram"]
+reason = "sram_clock_buffer* is ECO 1's one new cell, a buffer at lane 0's SRAM clock pin, whose slew was over 60 ps at TT; that SRAM's clock pin hangs on it; ECO 2 changes no cell of the top"
 
 # GOALS
-# Release 1.1's power goal holds for the ECO. The top's estimate is no cell:
-# its timing with the ECO'd lane views met at every scene with its cells as
-# they were.
+# Release 1.1's power goal holds for the ECO. ECO 2's estimate at the top is
+# no cell: its timing with the ECO'd lane views met at every scene with its
+# cells as they were. Counted from release 1.1, the one added cell is ECO 1's
+# buffer.
 [[goal]]
 figure = "power_mw"
 max = 92.0
@@ -40,4 +46,4 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 1
