@@ -11,7 +11,11 @@ the case it could break. ECO 1 of release 1.2 (the sticky ``LOCK_LOST`` bit)
 was reviewed the same way, by a pass that had no part in the change, with
 the requirements, the plan with its ECO section, and the frozen design's
 specification and lane register file. Its three findings in the ECO flow
-are E1 to E3, and the cases that the change could break are E4 onward. Each row gives the failing case, its severity, the fix
+are E1 to E3, and the cases that the change could break are E4 to E8.
+ECO 2 of release 1.3 (``RX_ACTIVE`` in rx reset and the held bundle in core
+reset) was reviewed by a pass of the same kind, given the requirements, the
+plan, the interface and the patch. Its rows are E9 onward, findings in the
+ECO flow first. Each row gives the failing case, its severity, the fix
 now in the plan and the interface specification, and the test or run that
 covers it. Bench runs are named by their plusargs.
 
@@ -273,14 +277,15 @@ covers it. Bench runs are named by their plusargs.
        four-state check after reset, equivalence of the netlist with the RTL
    * - P2
      - Configuration handshake: the held bundle moves behind a gate. A send
-       or the load at core reset could be missed, and the rx side would load
-       a stale bundle.
+       could be missed, and the rx side would load a stale bundle.
      - medium
-     - The gate opens on core reset and on ``send``, the only two cases in
-       which the bundle was loaded before. ``send`` is built in core_clk from
-       the synchronized acknowledge, so no rx_clk signal reaches the enable.
+     - The gate opens on ``send`` alone, so the bundle changes only with the
+       request toggle. After a core reset ``resend`` makes the first send
+       carry the reset bundle. ``send`` is built in core_clk from the
+       synchronized acknowledge, so no rx_clk signal reaches the enable.
      - runs ``test=lms`` and ``test=reset_rx`` (weights at the AFE pins after
-       each send and after an rx reset), the crossings check
+       each send and after an rx reset), ``test=reset_core`` (a core reset at
+       every moment of a transfer), the crossings check
    * - P3
      - Level statistics: the level slots and the port registers
        (``hist_samples``, ``hist_hits``, ``hist_frame``, the bin offset) move
@@ -404,3 +409,69 @@ covers it. Bench runs are named by their plusargs.
      - the equivalence and RTL comparison of the ECO configurations,
        ``test=regs``, and the lane's sign-off slack (+23.4 ps at SS against
        +23.9 ps in release 1.1)
+   * - E9
+     - The patched synthesis names the rx toggle ``rx_toggle$_DFFE_PP_``
+       (it now loads on an enable), where the routed lane has
+       ``rx_toggle$_SDFF_PP0_``. Copied in by name it would be a new flop
+       beside the old one, off the chains, and the equivalence check pairs
+       registers by name.
+     - low
+     - The ECO takes the one start instance whose name matches up to the
+       cell suffix and renames it, so the scan flop keeps its place, chain
+       and clock and only its D net changes. ``except`` lists both names.
+     - the frozen check, the structure check and the ECO'd lane's
+       equivalence with the patched RTL
+   * - E10
+     - The held gate's enable is no register's D input, and its cone in the
+       patched synthesis runs back through the whole 84-bit compare of
+       bundle and held register. Copying it would add about a hundred gates.
+     - low
+     - In the routed lane the enable is an AO21 whose A inputs give ``send``
+       and whose B input is the inverted core reset. A new AND2 of the A
+       inputs drives the enable, and the stage stops if the AO21 or its
+       reset input is not found as expected.
+     - the ECO'd lane's equivalence with the patched RTL and sign-off's rtl
+       check
+   * - E11
+     - A toggle that holds through the rx reset has no known value at power
+       up. Held at 1 while the core side's copy resets to 0, a core reset
+       inside an rx reset shows a change, and ``RX_ACTIVE`` reads 1 for
+       eight cycles. In four states the unknown toggle reaches the buffer's
+       reset counter and leaves ``lane_status`` unknown.
+     - high
+     - The core reset synchronized into rx_clk clears the toggle. It acts at
+       the first rx edge of a core reset, while the core side is in reset
+       too, so the change is never counted.
+     - the four-state check after reset on the RTL and on the lane's final
+       netlist, ``test=reset_core``
+   * - E12
+     - With the gate shut through a core reset, the held register is
+       unknown from power up until the first send.
+     - low
+     - Nothing reads it before that send. The rx side loads only on a
+       request, and ``resend`` forces the first send whatever the compare
+       of bundle and held register gives.
+     - the four-state check after reset, ``test=reset_core`` (the pins reach
+       the reset values after every reset)
+   * - E13
+     - rx_clk stops in the one rx cycle of a load and a core reset follows.
+       The first send after the reset changes the held bundle while the
+       stale load strobe is still 1, and the first rx edge after the restart
+       loads it.
+     - low
+     - Open. Gating the loaders with the synchronized core reset would put
+       its asynchronous assertion on their enable, which can tear a load
+       that the edge would otherwise take whole. A send that waits for the
+       rx side to show the reset would close it, and is left to a later
+       release.
+     - not covered
+   * - E14
+     - A core reset while rx_clk is stopped, with the toggle at 1, resets the
+       core side's copy to 0, and after the reset ``RX_ACTIVE`` reads 1 for
+       eight cycles although rx_clk is stopped. If the lane is also in rx
+       reset, the restart then clears the toggle while the synchronized core
+       reset is still low, with the same result.
+     - low
+     - Open. Release 1.2 does the same in the first case. The second needs a
+       core reset while rx_clk is stopped inside an rx reset.
+     - not covered

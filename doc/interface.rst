@@ -543,7 +543,10 @@ the lane latches the bundle into a held register and flips a request toggle;
 the rx side loads the bundle into its copies and the AFE pin registers and
 flips an acknowledge toggle. A change during a transfer is sent once the
 acknowledge returns. The acknowledge that follows an offset change ends the
-sequencer's wait.
+sequencer's wait. The held register changes only when the request toggle
+flips, so through a core reset the AFE pins keep the bundle last loaded, or
+take the one whose transfer was under way, and take the reset values with
+the send after the reset.
 
 Lane registers
 ~~~~~~~~~~~~~~
