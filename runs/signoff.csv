@@ -27,6 +27,20 @@ cdr_lane_eco1,setup_slack_ns,0.023447
 cdr_lane_eco1,synth_cells,14396
 cdr_lane_eco1,timed_endpoints,19123
 cdr_lane_eco1,wire_length_um,87307.4
+cdr_lane_eco2,bench_lane_words_per_rx_cycle,1
+cdr_lane_eco2,cell_area_um2,2953.59
+cdr_lane_eco2,core_area_um2,5096.23
+cdr_lane_eco2,die_area_um2,5329.98
+cdr_lane_eco2,excepted_endpoints,1382
+cdr_lane_eco2,exceptions,24
+cdr_lane_eco2,hold_slack_ns,0.008242
+cdr_lane_eco2,max_delays_ns,0.8889
+cdr_lane_eco2,period_ns,0.8889
+cdr_lane_eco2,power_mw,7.64834
+cdr_lane_eco2,setup_slack_ns,0.023447
+cdr_lane_eco2,synth_cells,14365
+cdr_lane_eco2,timed_endpoints,19123
+cdr_lane_eco2,wire_length_um,87340.2
 kabru_cdr,bench_lane_words_per_rx_cycle,1
 kabru_cdr,cell_area_um2,2806.58
 kabru_cdr,core_area_um2,15206.1
@@ -55,3 +69,17 @@ kabru_cdr_eco1,setup_slack_ns,0.009111
 kabru_cdr_eco1,synth_cells,13150
 kabru_cdr_eco1,timed_endpoints,22387
 kabru_cdr_eco1,wire_length_um,236830
+kabru_cdr_eco2,bench_lane_words_per_rx_cycle,1
+kabru_cdr_eco2,cell_area_um2,2807.16
+kabru_cdr_eco2,core_area_um2,15206.1
+kabru_cdr_eco2,die_area_um2,58943.3
+kabru_cdr_eco2,excepted_endpoints,3872
+kabru_cdr_eco2,exceptions,18
+kabru_cdr_eco2,hold_slack_ns,0.010442
+kabru_cdr_eco2,max_delays_ns,0.8889
+kabru_cdr_eco2,period_ns,0.8889
+kabru_cdr_eco2,power_mw,90.8654
+kabru_cdr_eco2,setup_slack_ns,0.009111
+kabru_cdr_eco2,synth_cells,13150
+kabru_cdr_eco2,timed_endpoints,22387
+kabru_cdr_eco2,wire_length_um,236830
