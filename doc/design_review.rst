@@ -13,9 +13,10 @@ the requirements, the plan with its ECO section, and the frozen design's
 specification and lane register file. Its three findings in the ECO flow
 are E1 to E3, and the cases that the change could break are E4 to E8.
 ECO 2 of release 1.3 (``RX_ACTIVE`` in rx reset and the held bundle in core
-reset) was reviewed by a pass of the same kind, given the requirements, the
-plan, the interface and the patch. Its rows are E9 onward, findings in the
-ECO flow first. Each row gives the failing case, its severity, the fix
+reset) was reviewed by passes of the same kind, given the requirements, the
+plan, the interface and the patch: one on its first patch and one on the
+patch that replaced it, which left out timing, the top and the bench's
+transfer test. Its rows are E9 onward, findings in the ECO flow first. Each row gives the failing case, its severity, the fix
 now in the plan and the interface specification, and the test or run that
 covers it. Bench runs are named by their plusargs.
 
@@ -439,18 +440,24 @@ covers it. Bench runs are named by their plusargs.
        eight cycles. In four states the unknown toggle reaches the buffer's
        reset counter and leaves ``lane_status`` unknown.
      - high
-     - The core reset synchronized into rx_clk clears the toggle. It acts at
-       the first rx edge of a core reset, while the core side is in reset
-       too, so the change is never counted.
+     - The core reset synchronized into rx_clk clears the toggle. While
+       rx_clk runs, it acts at the first rx edge of a core reset, when the
+       core side is in reset too, so the change is never counted. With
+       rx_clk stopped through the core reset, see E14.
      - the four-state check after reset on the RTL and on the lane's final
-       netlist, ``test=reset_core``
+       netlist (both resets released together with rx_clk running),
+       ``test=reset_core``
    * - E12
      - With the gate shut through a core reset, the held register is
        unknown from power up until the first send.
      - low
-     - Nothing reads it before that send. The rx side loads only on a
-       request, and ``resend`` forces the first send whatever the compare
-       of bundle and held register gives.
+     - The rx side loads only on a request, and ``resend`` forces the first
+       send whatever the compare of bundle and held register gives. With
+       rx_clk stopped through a power-up core reset, ``ack_event`` can fire
+       at the restart with no send (an acknowledge from before the reset),
+       and the sequencer then compares the power-up offset in the held
+       register with its own. The send that follows at once and ``SETTLE``
+       cover it, as in release 1.2.
      - the four-state check after reset, ``test=reset_core`` (the pins reach
        the reset values after every reset)
    * - E13
@@ -469,9 +476,26 @@ covers it. Bench runs are named by their plusargs.
      - A core reset while rx_clk is stopped, with the toggle at 1, resets the
        core side's copy to 0, and after the reset ``RX_ACTIVE`` reads 1 for
        eight cycles although rx_clk is stopped. If the lane is also in rx
-       reset, the restart then clears the toggle while the synchronized core
-       reset is still low, with the same result.
+       reset, the first edge when rx_clk starts clears the toggle while the
+       synchronized core reset is still low, and ``RX_ACTIVE`` reads 1 for
+       eight more cycles inside the rx reset. This is the usual bring-up
+       order with the AFE's clock off: the review saw it in 6 of 8 power-ups
+       of the RTL from random and all-ones states.
+     - medium
+     - Open. Release 1.2 does the same. The mend is to synchronize the rx
+       side's core reset back into core_clk and hold the detector, with its
+       copy of the toggle following the synchronizer, until that reset is
+       seen to end; holding the handshake's start count until then also
+       closes E13. It is left to the next ECO.
+     - not covered
+   * - E15
+     - The four-state check releases both resets together with rx_clk
+       running. With rx_clk stopped through the power-up core reset, the
+       lane's netlist keeps ``req_toggle``, ``rx_load`` and the AFE weight
+       pins unknown: ``ack_sync`` unknown makes ``busy`` and ``send``
+       unknown, and nothing breaks the loop. The RTL resolves, since an
+       ``if`` on an unknown value takes its else branch.
      - low
-     - Open. Release 1.2 does the same in the first case. The second needs a
-       core reset while rx_clk is stopped inside an rx reset.
+     - Open, as in release 1.2. The mend of E14 breaks the loop; the harness
+       needs the other reset orders.
      - not covered
