@@ -2,22 +2,22 @@ Workload on the final netlists
 ==============================
 
 Written by ``scripts/final_workload.py`` from a run of the bench's ``workload`` test
-on the final netlists of commit ``26b32f6`` (source tree clean).
+on the final netlists of commit ``ed2f9dd`` (source tree clean).
 
 The top's routed netlist ran with the lane's routed netlist under all eight
 instances, on the kit's cell models without delays, each lane on its own
 rx_clk with its own offset and phase. The design started from a random
 two-state state (seed 1).
-The simulator took 12 min 23 s and exited with 0.
+The simulator took 6 min 25 s and exited with 0.
 
 .. list-table::
    :header-rows: 1
 
    * - netlist
      - sha256
-   * - ``build/eco1/cdr_lane/final/cdr_lane.v``
-     - ``cfe41d42b8db8be9ef2c6a9920fa1b3e3222a6cc6ba5f0e4f4af117583b6a14d``
-   * - ``build/eco1/kabru_cdr/final/kabru_cdr.v``
+   * - ``build/eco2/cdr_lane/final/cdr_lane.v``
+     - ``cab293812bee47101480720284ef55257be60a69cfeb5aef14d571007bfac69f``
+   * - ``build/eco2/kabru_cdr/final/kabru_cdr.v``
      - ``bdf7456c526b278acbba5baf80a0233dfe2828ff6831ece47601fa03bf002e08``
 
 Per lane

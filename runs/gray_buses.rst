@@ -1,7 +1,7 @@
 Gray buses
 ==========
 
-Written by ``scripts/gray_buses.py`` from the routed databases of commit ``26b32f6``
+Written by ``scripts/gray_buses.py`` from the routed databases of commit ``ed2f9dd``
 (source tree clean).
 
 Every register of several bits that crosses between clocks through two-flop
@@ -245,13 +245,13 @@ Inputs
 
    * - file
      - sha256
-   * - ``build/eco1/cdr_lane/final/cdr_lane.v``
-     - ``cfe41d42b8db8be9ef2c6a9920fa1b3e3222a6cc6ba5f0e4f4af117583b6a14d``
-   * - ``build/eco1/cdr_lane/final/cdr_lane.spef``
-     - ``0acb630eb6a9e81290bd7327cc2855c5b64b3511a34a1fc10eb968c683ac460b``
-   * - ``build/eco1/kabru_cdr/final/kabru_cdr.v``
+   * - ``build/eco2/cdr_lane/final/cdr_lane.v``
+     - ``cab293812bee47101480720284ef55257be60a69cfeb5aef14d571007bfac69f``
+   * - ``build/eco2/cdr_lane/final/cdr_lane.spef``
+     - ``85dd5dc850f55445dda2d4c6960af34347ecdb4d313631a30e99606f00dcf8a7``
+   * - ``build/eco2/kabru_cdr/final/kabru_cdr.v``
      - ``bdf7456c526b278acbba5baf80a0233dfe2828ff6831ece47601fa03bf002e08``
-   * - ``build/eco1/kabru_cdr/final/kabru_cdr.spef``
+   * - ``build/eco2/kabru_cdr/final/kabru_cdr.spef``
      - ``24425ba4ef823e8e649734d22813962b5e607803709f608a32ca23c229e4b5f1``
 
 Result
