@@ -9,23 +9,62 @@ them. These notes give what the chip team needs to place, clock, feed and
 test it. Ports, registers and behaviour are specified in *Kabru-CDR
 interface*, and the budgets are derived in *Kabru-CDR design plan*.
 
-Release 1.2 (commit 26b32f6) is ECO 1 on release 1.1's routed databases. Every
-lane gains the sticky loss-of-lock bit ``ERRORS[2] LOCK_LOST``, and the top
-gains one clock buffer at lane 0's SRAM. Pins, pin order and outlines of both
-levels are those of release 1.1. The clock arrivals, slacks, chain lengths
-and supply figures in these notes are release 1.2's. They come from the
-release run of that commit on a fresh clone (*Release 1.2* in ``runs/``), in
-which every check passed:
+Release 1.3 (commit ed2f9dd) is ECO 2 on release 1.2's routed databases.
+In every lane ``STATUS.RX_ACTIVE`` reads 0 through an rx reset, and the AFE
+pins keep the bundle last loaded, or take the one in flight, through a core
+reset. The top's own cells and wires are release 1.2's. Pins, pin order and
+outlines of both levels are those of release 1.1. The clock arrivals,
+slacks, chain lengths and supply figures in these notes are release 1.3's.
+They come from the release run of that commit on a fresh clone (*Release
+1.3* in ``runs/``), in which every check passed:
 
 - the whole sign-off of both ECO'd levels with ``--release``
 - own checks, ``make checks`` on the ECO'd databases, the scan shift
   simulation among them
 - the hand-off set of the same run, described below
 
-A figure from an earlier run names that run. Release 1.1 (commit ba7ebc5)
-gated the lane's clocks for power, and release 1.0 (commit 39a609a) was the
-first; each has its figures in its own release run record (*Release 1.1*
-and *Release 1.0* in ``runs/``).
+A figure from an earlier run names that run. Release 1.2 (commit 26b32f6)
+added the sticky loss-of-lock bit ``ERRORS[2] LOCK_LOST`` and a clock buffer
+at lane 0's SRAM, release 1.1 (commit ba7ebc5) gated the lane's clocks for
+power, and release 1.0 (commit 39a609a) was the first; each has its figures
+in its own release run record (*Release 1.2*, *Release 1.1* and *Release
+1.0* in ``runs/``).
+
+Changes in release 1.3
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - change from release 1.2
+   * - function
+     - ``STATUS.RX_ACTIVE`` reads 0 through an rx reset, also where rx_clk
+       stops and starts again inside it (*Kabru-CDR interface*, lane
+       registers). Through a core reset the AFE pins keep the bundle last
+       loaded, or take the one whose transfer was under way, and take the
+       reset values with the send after the reset (*Kabru-CDR interface*,
+       "Configuration handshake"). No register, port or other behaviour
+       changes.
+   * - pins, pin order, outlines
+     - none, at either level
+   * - clocks, modes, budgets, supplies
+     - none. The hand-off SDCs of both levels are release 1.2's byte for
+       byte.
+   * - ``cdr_lane`` netlist, DEF, database, SPEF, GDS, Liberty
+     - 5 cells added in two windows of about 4.3 um and 2.2 um, one gate
+       removed, no cell moved or resized; the rx toggle's scan flop keeps
+       its place and chain under the name ``u_rx_activity.rx_toggle$_DFFE_PP_``
+       (was ``rx_toggle$_SDFF_PP0_``). The Liberty views are written again
+       from the ECO'd database.
+   * - ``cdr_lane`` and ``kabru_cdr`` abstracts (LEF), pin lists
+     - the same files as release 1.2's, byte for byte
+   * - ``kabru_cdr`` netlist, DEF, database, SPEF
+     - the same as release 1.2's, byte for byte; the GDS holds the ECO'd
+       lane, and the Liberty views are written again with the lane's new
+       views
+   * - scan chains
+     - none
 
 Changes in release 1.2
 ----------------------
@@ -71,10 +110,11 @@ Changes in release 1.2
 Hand-off set
 ------------
 
-``make handoff`` copies each level's set of release 1.2 into
-``build/handoff/kabru_cdr`` and ``build/handoff/cdr_lane``, and ``make
-handoff-1.1`` writes release 1.1's from the rebuilt release 1.1 databases
-into ``build/handoff-1.1``. The chip places ``kabru_cdr`` alone. Its GDS
+``make handoff`` copies each level's set of release 1.3 into
+``build/handoff/kabru_cdr`` and ``build/handoff/cdr_lane``. ``make
+handoff-1.2`` and ``make handoff-1.1`` write the earlier releases' sets from
+their rebuilt databases into ``build/handoff-1.2`` and
+``build/handoff-1.1``. The chip places ``kabru_cdr`` alone. Its GDS
 already holds the lanes' layout, but its netlist and SPEF hold each lane as
 an instance of ``cdr_lane``, so a flat netlist or flat parasitics need the
 lane's set too.
@@ -128,7 +168,8 @@ database in the flow's own timing session and writes what the timer then
 holds. Every object list is expanded, each such budget carries
 ``-reference_pin`` on the register clock pin that the helper picked, and the
 driving cells name no library. The pins are listed in
-``build/eco1/handoff-sdc/LEVEL.write.log`` (release 1.1: ``build/handoff-sdc-1.1``). Sign-off picks its pin afresh at each
+``build/eco2/handoff-sdc/LEVEL.write.log`` (release 1.2: ``build/eco1/handoff-sdc``,
+release 1.1: ``build/handoff-sdc-1.1``). Sign-off picks its pin afresh at each
 corner with the parasitics read, so its port slacks can differ from the
 hand-off SDC's by several ps (at the top in the release run, +9.1 ps of
 setup at SS in sign-off against +7.4 ps in the flow's session).
@@ -147,7 +188,7 @@ credits clock reconvergence pessimism between a ``-reference_pin`` and the
 capturing register (18.5 ps at FF to 37.5 ps at SS on the top's
 ``s_axi_wdata`` hold paths, in a query on release 1.1's hand-off set). It also takes the kit's clock gates, held open
 by ``scan_en`` in shift mode, through their conditional falling arc alone
-and leaves the registers behind them untimed. On the release 1.2
+and leaves the registers behind them untimed. On the release 1.2 and 1.3
 databases its worst slacks at the lane lie within 0.12 ps of the flow's
 but one: setup at SS, +17.95 ps against the flow's +9.18 ps, on
 ``u_regs.address[2]`` to ``u_regs.reg_rdata[23]``, a path that ECO 1's
@@ -591,20 +632,32 @@ Limitations and open items
 - Only shift is constrained. No scan capture mode is timed.
 - Flat timing counts the top's port budgets from the top's own registers,
   as the timing view does. Counted from every register of the block
-  (``make eco-flat-timing-block``), every output meets hold at FF in shift
-  on the release 1.2 databases, the worst ``scan_out[2]`` at +4.8 ps, so
+  (``make eco2-flat-timing-block``), every output meets hold at FF in shift
+  on the release 1.3 databases, the worst ``scan_out[2]`` at +4.8 ps, so
   ``scan_out[4]`` has at least that; in release 1.0 it lacked 4.4 ps (the
   record *Static functional pins in shift mode*). A chip that counts the
   scan ports from the lanes' registers keeps less margin than the view
   shows.
 - The SRAM figures are estimates (see *Estimates*), and its GDS is empty.
-- DRC ran on the windows that sign-off draws. On the release 1.2
-  databases, five draws covered all 64 of the lane's windows, and the top's
-  one draw 130 of its 649, all clean; that draw missed the window of the
-  top's new SRAM clock buffer. On release 1.1's, 14 draws had covered 471
-  of the top's windows (*Release 1.2*, "DRC draws").
+- DRC ran on the windows that sign-off draws. On the release 1.3
+  databases the whole run's draw covered 36 of the lane's 64 windows, ECO
+  2's among them, and three draws 223 of the top's 649, window (0, 8) of
+  ECO 1's SRAM clock buffer among them, all clean (*Release 1.3*, "DRC
+  draws"). On release 1.2's, five draws had covered all 64 of the lane's
+  windows.
 - The die is 5.72:1 against about 6:1, because the partitions abut and the
   channel follows from the top's 52% utilization.
 - In the release run, 29 of 30 mutants (19 of 20 in control logic) were
-  caught at the lane and 30 of 30 (20 of 20) at the top. The lane's
+  caught at the lane and 29 of 30 (20 of 20) at the top. The lane's
   survivors, 9 and 93, and why they stand are in the record *Release 1.0*.
+  The top's, 20, holds the set input of lane 5's rx-side core reset
+  synchronizer at 1, so that lane's rx side leaves a core reset one rx edge
+  early; no test catches it yet.
+- ``RX_ACTIVE`` can read 1 for eight core cycles after a core reset made
+  while rx_clk is stopped, and for eight more when rx_clk then starts inside
+  an rx reset, as in release 1.2. Firmware that brings a lane up with the
+  AFE's clock off should read ``RX_ACTIVE`` only after the rx reset ends
+  (*Design review*, E14). Through a core reset that follows an
+  rx_clk stop in the one rx cycle of a load, the first rx edge after the
+  restart can load a bundle that changed under it (E13); the pins then take
+  the right bundle with the next send.

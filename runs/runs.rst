@@ -767,3 +767,55 @@ Top ``kabru_cdr``, ECO 1 (release 1.2)
 The final stage's +7.4 ps is the ``mc_frame_strobe`` input, whose budget's
 reference register the stage picks before it reads parasitics; sign-off
 picks it after and reads +9.1 ps (*ECO 1*).
+
+Lane ``cdr_lane``, ECO 2 (release 1.3)
+--------------------------------------
+
+The ECO starts from release 1.2's final lane database, which make rebuilds
+with release 1.2's checksums. Figures are the flow's own, with its
+extraction (*ECO 2*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS (ps)
+     - rx_clk WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - release 1.2 final (start)
+     - +9.2
+     - +48.0
+     - 0
+     - +8.2
+     - 0
+     - 2,976.4
+     - 58.4%
+   * - edit: 5 cells in, 1 swept, 275 fill out, 10 nets rerouted
+     - +9.2
+     - +48.0
+     - 0
+     - +8.2
+     - 0
+     - 2,976.7
+     - 58.4%
+   * - repair (no changed endpoint below 10 ps of hold) and final
+     - +9.2
+     - +48.0
+     - 0
+     - +8.2
+     - 0
+     - 2,976.7
+     - 58.4%
+
+Top ``kabru_cdr``, ECO 2 (release 1.3)
+--------------------------------------
+
+Release 1.2's routed top, timed with ECO 2's lane views
+(``flow/eco2/top.tcl``): core_clk +7.4 ps and rx_clk +69.4 ps of setup at
+SS, hold +9.4 ps (cfg_clk) and +10.9 ps (core_clk) at FF, as in release
+1.2. No cell changed, and the final stage wrote release 1.2's DEF, netlist
+and SPEF again.

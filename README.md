@@ -11,68 +11,79 @@ in an SRAM and carries the AXI4-Lite configuration port. The lane
 
 <img src="runs/kabru_cdr_final.png" width="480" alt="kabru_cdr after routing: eight lanes in a row on the south edge, the R90 SRAMs in the strip above them">
 
-**Release 1.2 is commit 26b32f6**, signed off at both levels
-(`runs/release_1_2.rst`). It is ECO 1 (`runs/eco1.rst`): every lane gains
-the sticky loss-of-lock bit `ERRORS[2] LOCK_LOST`, and the top gains one
-clock buffer at lane 0's SRAM, whose clock pin had 78.1 ps of slew at TT.
-The ECO is made on release 1.1's routed databases, which make rebuilds
-from the frozen RTL and scripts with release 1.1's checksums, as a patch
-(`eco/eco1.patch`) and layout scripts (`flow/eco1/`, `flow/eco1.mk`), with
-its own sign-off configurations (`signoff/cdr_lane_eco1.toml`,
-`signoff/kabru_cdr_eco1.toml`). `make signoff SIGNOFF_FLAGS=--release` on a
-fresh clone gave SIGNOFF PASS with `--release` at both levels, the frozen
-check, goals and record included, and every own check, both reports and
-the hand-off sets passed. Pins, pin order and outlines are release 1.1's.
+**Release 1.3 is commit ed2f9dd**, signed off at both levels
+(`runs/release_1_3.rst`). It is ECO 2 (`runs/eco2.rst`), two mends in every
+lane: `STATUS.RX_ACTIVE` reads 0 through an rx reset, also where rx_clk
+stops and starts again inside it, and through a core reset the AFE pins
+keep the bundle last loaded or the one in flight, where a core reset in the
+rx cycle of a load used to put the reset bundle on them. The ECO is made on
+release 1.2's routed databases, which make rebuilds, as a patch
+(`eco/eco2.patch`) on ECO 1's patched source and layout settings and edits
+(`flow/eco2/`, `flow/eco2.mk`) that run ECO 1's stages, with its own
+sign-off configurations (`signoff/cdr_lane_eco2.toml`,
+`signoff/kabru_cdr_eco2.toml`). The lane gains 5 cells and loses one; the
+top's own cells and wires are release 1.2's byte for byte. `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone gave SIGNOFF PASS with
+`--release` at both levels, the frozen check, goals and record included,
+and every own check, both reports and the hand-off sets passed; the lock
+check, which found no lock beside that clone, passed in the record runs.
+Pins, pin order and outlines are release 1.1's. Two cases of the same kind
+stay open
+(below, and `doc/design_review.rst`, E13 and E14).
 
-**Release 1.1 is commit ba7ebc5** (`runs/release_1_1.rst`). It cut the
+**Release 1.2 is commit 26b32f6** (`runs/release_1_2.rst`), ECO 1
+(`runs/eco1.rst`): the sticky loss-of-lock bit `ERRORS[2] LOCK_LOST` in
+every lane and a clock buffer at lane 0's SRAM. **Release 1.1 is commit
+ba7ebc5** (`runs/release_1_1.rst`). It cut the
 lane's power on the workload from 8.60 to 7.64 mW with clock gates on
 register groups that load on an enable, and the block's from 98.4 to
-90.8 mW. **Release 1.0 is commit 39a609a** (`runs/release_1_0.rst`). Both
-are signed off at both levels and still build from their commits.
+90.8 mW. **Release 1.0 is commit 39a609a** (`runs/release_1_0.rst`). Each
+is signed off at both levels and still builds from its commit.
 
 ## Targets and results
 
 Each release's figures come from its release run, `make signoff
 SIGNOFF_FLAGS=--release` on a fresh clone of its commit into an empty build
-folder: release 1.1 at ba7ebc5 on 21 December 2026 and release 1.2 at
-26b32f6 on 22 December 2026 (release 1.0's are in its record). "Whole run"
-is that level's whole sign-off, whose figures the record check holds
-within 2% of `runs/signoff.csv` (renewed for release 1.2 by a `--record`
-run at 590c581). "Own check" is `make checks` in the same run, on the
-ECO'd databases for 1.2.
+folder: release 1.2 at 26b32f6 on 22 December 2026 and release 1.3 at
+ed2f9dd on 23 December 2026 (release 1.0's and 1.1's are in their records).
+"Whole run" is that level's whole sign-off, whose figures the record check
+holds within 2% of `runs/signoff.csv` (renewed for release 1.3 by
+`--record` runs of both configurations at c94c836 and 8fc5b28). "Own check"
+is `make checks` in the same run, on the ECO'd databases.
 
-| target | limit | lane 1.1 | lane 1.2 | top 1.1 | top 1.2 | run |
+| target | limit | lane 1.2 | lane 1.3 | top 1.2 | top 1.3 | run |
 |---|---|---|---|---|---|---|
-| power on the workload at TT | goal 7.75 lane, 92.0 top | 7.64 mW | 7.65 mW | 90.8 mW | 90.9 mW | whole run |
-| setup WNS at SS | >= 0 | +23.9 ps | +23.4 ps | +8.3 ps | +9.1 ps | whole run |
+| power on the workload at TT | goal 7.75 lane, 92.0 top | 7.65 mW | 7.65 mW | 90.9 mW | 90.9 mW | whole run |
+| setup WNS at SS | >= 0 | +23.4 ps | +23.4 ps | +9.1 ps | +9.1 ps | whole run |
 | hold WNS, SS and FF, func and shift | >= 0 | +8.2 ps | +8.2 ps | +10.4 ps | +10.4 ps | whole run |
 | static IR drop | 0.75% lane, 1.75% top | 0.18% | 0.18% | 1.14% | 1.14% | whole run |
 | clock slew at registers, TT | <= 60 ps | 27.1 ps | 27.1 ps | 29.2 ps | 29.2 ps | whole run |
-| clock slew at SRAM clock pins, TT | <= 60 ps | | | 78.1 ps (not checked then) | 54.8 ps | own check |
+| clock slew at SRAM clock pins, TT | <= 60 ps | | | 54.8 ps | 54.8 ps | own check |
 | die, goal at RTL freeze | <= 5,600 / 61,300 um2 | 72.576 x 73.440 um, 5,330.0 um2 | the same | 580.608 x 101.520 um, 58,943.3 um2 (5.72:1) | the same | whole run |
-| ECO cells added / moved | goal at most 2x estimate / 0 | | 109 (estimate 109) / 0 | | 1 (estimate 1) / 0 | whole run |
-| frozen pins, pin order, outline, placement, clock tree | no change but `except` | | no change | | no change | whole run |
-| DRC, windows checked | no marker | 64 of 64 in 6 draws, clean | 64 of 64 in 5 draws (seeds on the record build at 590c581), clean | 471 of 649 in 14 draws, clean | 130 of 649 in 1 draw, clean; the ECO's window not drawn | whole run and `--only drc --seed N` |
-| flat setup / hold across the hierarchy, SS and FF | >= 0 | +2.8 / +8.2 ps | +3.7 / +8.2 ps | | | own check |
-| output hold in shift, budgets counted from every register, FF | >= 0 | not measured | +4.8 ps (`scan_out[2]`) | | | `make eco-flat-timing-block` |
-| core_clk insertion / skew through the hierarchy | <= 595 / 100 ps | | | 483.5 / 68.2 ps | 480.0 / 64.7 ps | own check |
+| ECO cells added / moved | goal at most 2x estimate / 0 | 109 (estimate 109) / 0 | 6: 5 new (estimate 5) and the renamed rx toggle / 0 | 1 (estimate 1) / 0 | none; 1 counted from release 1.1, ECO 1's buffer / 0 | whole run |
+| frozen pins, pin order, outline, placement, clock tree | no change but `except` | no change | no change | no change | no change; final DEF, netlist and SPEF release 1.2's byte for byte (own check) | whole run |
+| DRC, windows checked | no marker | 64 of 64 in 5 draws, clean | 36 of 64 in the whole run's draw, clean, ECO 2's windows among them | 130 of 649 in 1 draw, clean; the ECO's window not drawn | 223 of 649 in 3 draws (the whole run's and seeds 2 and 3), clean, window (0, 8) of ECO 1's buffer among them | whole run and `--only drc --seed N` |
+| flat setup / hold across the hierarchy, SS and FF | >= 0 | +3.7 / +8.2 ps | +3.7 / +8.2 ps | | | own check |
+| output hold in shift, budgets counted from every register, FF | >= 0 | +4.8 ps (`scan_out[2]`) | +4.8 ps | | | `make eco2-flat-timing-block` |
+| core_clk insertion / skew through the hierarchy | <= 595 / 100 ps | | | 480.0 / 64.7 ps | 480.0 / 64.7 ps | own check |
 | cfg_clk insertion from the core_clk port | <= 420 ps | | | 325.8 ps | 325.8 ps | own check |
 | rx_clk skew per partition | <= 80 ps | 42.9 ps | 42.9 ps | | | own check |
 | Gray pointer delay / spread, SS | < 889 / 100 ps | 179.2 / 29.3 ps | 179.2 / 29.3 ps | | | own check, `runs/gray_buses.rst` |
-| utilization as the plan defines it | 58% lane, 52% top | 58.25% | 58.40% | 51.97% | 51.97% | own check |
-| SLVT share of cells | <= 28% | 5.34% | 5.35% | 6.62% | 6.62% | own check |
+| utilization as the plan defines it | 58% lane, 52% top | 58.40% | 58.41% | 51.97% | 51.97% | own check |
+| SLVT share of cells | <= 28% | 5.35% | 5.36% | 6.62% | 6.62% | own check |
 | words per rx_clk cycle, lowest lane | >= 1.0 | 1.000 | 1.000 | 1.000 | 1.000 | whole run (bench workload) |
 | deskew and buffers on the final netlists | every lane | all eight lanes pass | all eight lanes pass | | | `runs/final_netlist_workload.rst` |
 | coverage, lines / branches | >= 90% | 99.7 / 96.9% | 99.7 / 96.9% | 99.6 / 97.9% | 99.6 / 97.9% | whole run |
-| mutants caught, all / control | 85% / 70% | 93.3 / 95% | 96.7 / 95% | 96.7 / 100% | 100 / 100% | whole run |
-| scan shift through every chain, inputs toggling | every bit | 8 chains, 41,339 flops | 8 chains, 41,355 flops | | | own check |
+| mutants caught, all / control | 85% / 70% | 96.7 / 95% | 96.7 / 95% | 100 / 100% | 96.7 / 100% | whole run |
+| scan shift through every chain, inputs toggling | every bit | 8 chains, 41,355 flops | 8 chains, 41,355 flops | | | own check |
 | four-state outputs after reset | none unknown | none of 16 | none of 16 | none of 58 | none of 58 | own check |
-| hand-off SDCs stand alone | same worst slacks within 0.5 ps | 0.00 ps at every mode and corner | 0.00 ps | 0.00 ps | 0.00 ps | `make handoff` |
+| hand-off SDCs stand alone | same worst slacks within 0.5 ps | 0.00 ps at every mode and corner | 0.00 ps; the files are release 1.2's | 0.00 ps | 0.00 ps; the files are release 1.2's | `make handoff` |
 
-Release 1.2's ECO goals, judged by sign-off: the lane added 109 cells
-(estimate 109, at most 218), removed 12 swept gates and moved none; the
-top added 1 cell (estimate 1, at most 2) and moved none; the power goals
-stay 7.75 and 92.0 mW. The frozen check found no change to pins, pin
+Release 1.3's ECO goals, judged by sign-off: the lane added 5 cells
+(estimate 5, at most 10) and renamed one flop, which sign-off counts as a
+sixth, removed one swept gate and moved none; the top added none (sign-off
+counts ECO 1's buffer from release 1.1, at most 1) and moved none; the power
+goals stay 7.75 and 92.0 mW. The frozen check found no change to pins, pin
 order, outline, placement or clock tree beyond the listed exceptions.
 The lane's power by group is in `runs/lane_power.rst`, per-stage figures
 in `runs/runs.rst`, and each run that decided something has a record
@@ -81,17 +92,16 @@ beside it.
 ## Size
 
 The plan's first estimates, 24,000 cells a lane and 205,000 for the block,
-were made before the RTL. The counts of release 1.2 (`make
-eco-placed-cells` on the final databases of the record run at 590c581,
-whose final DEFs, netlists and SPEFs have the release run's checksums; the
-lane's synthesized figure is the patched RTL's synthesis, from which the
-ECO copied its cones):
+were made before the RTL. The counts of release 1.3 (`make
+eco2-placed-cells` on the final databases of the main build at 8fc5b28,
+whose final DEFs, netlists and SPEFs have the release run's checksums; the lane's synthesized figure is the patched RTL's synthesis,
+from which the ECO copied its cone):
 
 | level | synthesized cells | flops | placed standard cells | with taps, tie cells and fill |
 |---|---|---|---|---|
-| `cdr_lane`, one of 8 | 14,396 | 4,676 | 16,563 | 92,654 |
+| `cdr_lane`, one of 8 | 14,365 | 4,676 | 16,567 | 92,646 |
 | `kabru_cdr`, own cells | 13,150 | 4,161 | 17,917 | 220,163 |
-| block, 8 lanes and the top | 128,318 | 41,569 | 150,421 | 961,395 |
+| block, 8 lanes and the top | 128,070 | 41,569 | 150,453 | 961,331 |
 
 The block synthesizes to 63% of the estimate, all of the difference in the
 lanes. A lane has the flops that the estimate assumed (4,676 against about
@@ -103,20 +113,29 @@ release 1.1's counts).
 
 RTL freeze was declared at bcb045e for release 1.0. Release 1.1 changed the
 lane's RTL for power alone, with a row for each change in
-`doc/design_review.rst` (P1 to P5). Release 1.2 leaves `rtl/` as it is at
-release 1.1: its change is the patch `eco/eco1.patch`, applied by make to a
-copy, with rows E1 to E8 in `doc/design_review.rst`.
+`doc/design_review.rst` (P1 to P5). Releases 1.2 and 1.3 leave `rtl/` as it
+is at release 1.1: their changes are the patches `eco/eco1.patch` and
+`eco/eco2.patch`, applied by make to copies, with rows E1 to E8 and E9 to
+E15 in `doc/design_review.rst`.
 
 Closed:
 
 - Specification, reference model, full-size RTL of both levels, the
   top-level testbench with its twelve runs (`test=lock_lost` added for
-  1.2), constraints by level and mode.
+  1.2; ECO 2's tests run inside `test=reset_rx` and `test=reset_core`),
+  constraints by level and mode.
 - Both levels signed off with `--release` from one `make signoff` on a
   fresh clone, with every own check, the Gray-bus report, the final-netlist
   workload and the hand-off set, for release 1.0 (39a609a), release 1.1
-  (ba7ebc5) and release 1.2 (26b32f6, the ECO configurations, frozen check
-  and goals included).
+  (ba7ebc5), release 1.2 (26b32f6) and release 1.3 (ed2f9dd), the ECO
+  configurations' frozen checks and goals included.
+- ECO 2: in every lane `STATUS.RX_ACTIVE` reads 0 through an rx reset in
+  which rx_clk stops and starts again, and a core reset at any moment of a
+  transfer leaves the old bundle or the one in flight on the AFE pins. Each
+  has a test in the bench that fails on release 1.2's RTL (3 errors each)
+  and passes on the patched RTL. The ECO'd lane is proved equal to the
+  patched RTL, with 5 cells added and one removed, no cell moved
+  (`runs/eco2.rst`).
 - ECO 1: `ERRORS[2] LOCK_LOST` in every lane, proved equal to the patched
   RTL at both levels, with 109 cells added to each lane and one to the top,
   no cell moved, and every chain two flops longer
@@ -137,8 +156,8 @@ Closed:
   (`runs/shift_static_pins.rst`, design review L1). The scan shift
   simulation toggles every functional input on every shift cycle.
 - Counted from every register of the block, every output meets hold at FF
-  in shift on the release 1.2 databases, the worst `scan_out[2]` at
-  +4.8 ps (`make eco-flat-timing-block`); `scan_out[4]` lacked 4.4 ps in
+  in shift on the release 1.3 databases, the worst `scan_out[2]` at
+  +4.8 ps (`make eco2-flat-timing-block`); `scan_out[4]` lacked 4.4 ps in
   release 1.0.
 - Two figures of release 1.1 have their causes in `runs/eco1.rst`: the
   top's setup loss on `mc_frame_strobe` (hold buffers from the flow's own
@@ -147,15 +166,29 @@ Closed:
 
 Open:
 
-- The top's DRC on the release 1.2 databases: the release run's draw
-  covered 130 of 649 windows, clean, but not window (0, 8), which holds
-  ECO 1's SRAM clock buffer and its two rerouted nets; no further top
-  draw was run. The router reported no violation. On release 1.1's
-  databases 14 draws had covered 471 windows (`runs/release_1_1.rst`).
+- `RX_ACTIVE` after a core reset with rx_clk stopped (design review E14,
+  medium): the core side's copy of the toggle resets to 0 while the toggle
+  may hold 1, so `RX_ACTIVE` reads 1 for eight cycles after the core reset,
+  and for eight more when rx_clk starts inside an rx reset. This is the
+  usual bring-up order with the AFE's clock off; release 1.2 does the same.
+  The mend, the rx side's core reset synchronized back into core_clk to
+  hold the detector, is left to the next ECO.
+- A load strobe left at 1 when rx_clk stops in the rx cycle of a load,
+  followed by a core reset, meets the first send after the reset (E13,
+  low). The same mend, holding the handshake's start until the rx side has
+  seen the reset end, closes it.
+- The four-state check releases both resets together with rx_clk running;
+  with rx_clk stopped through the core reset the lane's netlist keeps the
+  handshake and the AFE weight pins unknown, as in release 1.2 (E15).
+- `test=reset_rx` does not check the 14-cycle bound of `RX_ACTIVE`, and
+  both of ECO 2's tests drive lane 0 alone.
 - Surviving mutants, each above the bars: lane 9 (deskew `accept` stuck
   at 1, which no input at the top's ports can show) and lane 93 (a
   clock-gate enable stuck at 1, whose extra edges load only values
-  overwritten before use), with their arguments in `runs/release_1_0.rst`.
+  overwritten before use), with their arguments in `runs/release_1_0.rst`,
+  and top 20, new in release 1.3's draw (the set input of lane 5's rx-side
+  core reset synchronizer stuck at 1, so that lane leaves a core reset one
+  rx edge early), which still needs a test.
 - `test=lock_lost` checks the same-cycle set and clear only for a loss by
   the window rule, and leaves unchecked the reads that overlap a change of
   the lock bit (18 of 137 in one run).
@@ -171,9 +204,12 @@ Open:
   inside the design, and the top's ports show the release per frame (the
   `FRAME` register) and `mc_lane_status` per cycle. The workload checks
   the frame index and release cycle of every lane against every strobe.
-- CI time: `make ci` runs 26 steps, the ECO configurations' bench and
-  mutants and the ECO'd lane's equivalence among them. The landing CI of
-  590c581 passed in 1,296 s (21.6 min), a little over the 20-minute aim.
+- CI time: `make ci` runs 26 steps, ECO 2's configurations' bench and
+  mutants and the ECO'd lane's equivalence among them (ECO 1's are no
+  longer run; ECO 2's patched source holds ECO 1's). The landing CI of
+  release 1.2's records took 2,155 s. A dry run of `.ci/run` on a fresh
+  clone of ed2f9dd with an empty HOME passed its 26 steps in 2,164 s, niced
+  beside the release run, so that is not an idle machine's figure.
 - OpenSTA reads the hand-off SDCs without a message, but its slacks differ
   from the flow's timer (clock reconvergence credit at `-reference_pin`,
   and the kit's clock gates held open in shift mode), as
@@ -184,7 +220,9 @@ Open:
   capture functional data while shifting; no chain bit depends on them.
 - The flat check's list of endpoints it does not judge (every arc cut by
   case analysis) shows `u_lane7/u_rx_core_reset_sync.u_bypass/B1` at
-  -16.3 ps of setup at SS, in release 1.1 and 1.2 alike.
+  -16.3 ps of setup at SS, in releases 1.1 to 1.3 alike.
+- `flow/eco2.mk` repeats the shape of `flow/eco1.mk`'s rules with ECO 2's
+  folders; one template for both was not written.
 
 ## Using it
 
@@ -195,17 +233,18 @@ step and its version) and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, bench and mutants of both ECO configurations, the lane's ECO and its equivalence with the patched RTL, the lane through global placement, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan check and the own checks' bad-input tests |
-| `make` | synthesis of both levels, the equivalence check, the layout of both levels to GDS and views (release 1.1's databases), and ECO 1 on them (release 1.2's, in `build/eco1/`) |
+| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, bench and mutants of ECO 2's configurations, the lane's ECOs and ECO 2's equivalence with the patched RTL, the lane through global placement, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan check and the own checks' bad-input tests |
+| `make` | synthesis of both levels, the equivalence check, the layout of both levels to GDS and views (release 1.1's databases), ECO 1 on them (release 1.2's, in `build/eco1/`) and ECO 2 on those (release 1.3's, in `build/eco2/`) |
 | `make layout-lane`, `make layout-top` | one level from its netlist to GDS and views |
 | `make checks` | the own checks on the final databases |
 | `make gray-report`, `make final-workload` | the Gray-bus report and the workload on the final netlists, each written into `runs/` |
 | `make placed-cells` | the size table of `doc/plan.rst` from the final databases |
-| `make handoff` | each level's hand-off set of release 1.2 in `build/handoff/` (`make handoff-1.1`: release 1.1's in `build/handoff-1.1/`): database and DEF, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode that stands alone (tested against the flow's timing first), pin order and a manifest with sizes and checksums |
+| `make handoff` | each level's hand-off set of release 1.3 in `build/handoff/` (`make handoff-1.2`, `make handoff-1.1`: the earlier releases' in `build/handoff-1.2/` and `build/handoff-1.1/`): database and DEF, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode that stands alone (tested against the flow's timing first), pin order and a manifest with sizes and checksums |
 | `make drc-coverage` | the DRC windows that the whole run and further `--only drc --seed N` draws covered, with every draw's markers |
 | `make power-placed-lane` | the lane's power on the workload from its placed database (`POWER_STAGE=final` for the final one) |
 | `make eco-layout`, `make eco-checks`, `make eco-flat-timing-block`, `make eco-placed-cells` | ECO 1 on release 1.1's databases in `build/eco1/`: patched copy, the patched lane's synthesis, both levels' ECO stages, final stage, GDS and views; then its own checks, flat timing with the port budgets counted from every register, and the size table |
-| `make signoff` | outside CI: rebuilds release 1.1's databases, applies ECO 1, then runs the whole sign-off of each ECO configuration with `--record` (or `SIGNOFF_FLAGS=--release`) beside the ECO's own checks, the two reports and the hand-off sets of release 1.2 and 1.1 |
+| `make eco2-layout`, `make eco2-checks`, `make eco2-top-unchanged`, `make eco2-flat-timing-block`, `make eco2-placed-cells`, `make eco2-equivalence-lane` | ECO 2 on release 1.2's databases in `build/eco2/`, and the same checks on them; `eco2-top-unchanged` holds the top's final DEF, netlist and SPEF to release 1.2's (`test-eco2-top-unchanged` shows it failing against release 1.1's) |
+| `make signoff` | outside CI: rebuilds release 1.1's databases, applies ECO 1 and ECO 2, then runs the whole sign-off of each of ECO 2's configurations with `--record` (or `SIGNOFF_FLAGS=--release`) beside ECO 2's own checks, the two reports and the hand-off sets of release 1.3 and 1.2 |
 
 CI runs `.ci/run`, which installs what the build needs and calls `make ci`.
 
