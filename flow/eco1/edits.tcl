@@ -138,8 +138,10 @@ proc eco_apply_cones {file prefix} {
       if {$scan_master eq ""} {
         error "eco: no scan flop for $name ($master)"
       }
-      set inst [odb::dbInst_create $block [eco_master $scan_master] $name]
-      set qn [eco_net ${prefix}[string map {"\$" "_"} $name]_qn]
+      # A bus bit's brackets are escaped, as the netlist reader stores them;
+      # bare, the DEF and the parasitics would name another instance.
+      set inst [odb::dbInst_create $block [eco_master $scan_master] [string map {[ \\[ ] \\]} $name]]
+      set qn [eco_net ${prefix}[string map {"\$" "_" "\[" "_" "\]" "_"} $name]_qn]
       [$inst findITerm QN] connect $qn
       dict set nets $qn_net $qn
       dict set ::eco_new_flops $name $peers
