@@ -23,6 +23,7 @@ TOP_SDC  ?= constraints/$(TOP).func.sdc
 -include flow/checks.mk
 -include flow/eco1.mk
 -include flow/eco2.mk
+-include flow/eco3.mk
 
 LANE_CLOCKS = core_clk rx_clk scan_clk
 SCAN_OUTPUTS = scan_out
@@ -150,32 +151,36 @@ test-scripts:
 
 # EVERYTHING
 .PHONY: all eco-all
-all: synth-lane synth-top counts equivalence-lane $(FLOW_RESULTS) eco-all eco2-all
+all: synth-lane synth-top counts equivalence-lane $(FLOW_RESULTS) eco-all eco2-all eco3-all
 
 # Release 1.2 is ECO 1 on release 1.1's databases, which the rules above
-# rebuild, and release 1.3 is ECO 2 on release 1.2's. Each ECO's rules read
-# the finished databases before it, so they follow in a make of their own.
+# rebuild, release 1.3 is ECO 2 on release 1.2's, and release 1.4 is ECO 3 on
+# release 1.3's. Each ECO's rules read the finished databases before it, so
+# they follow in a make of their own.
 eco-all: synth-lane synth-top counts equivalence-lane $(FLOW_RESULTS)
 	$(MAKE) --no-print-directory eco-layout eco-synth-lane $(ECO_LANE_SYNTH)/$(LANE).counts.txt
 
 eco2-all: eco-all
 	$(MAKE) --no-print-directory eco2-layout eco2-synth-lane $(ECO2_LANE_SYNTH)/$(LANE).counts.txt
 
+eco3-all: eco2-all
+	$(MAKE) --no-print-directory eco3-layout eco3-synth-lane $(ECO3_LANE_SYNTH)/$(LANE).counts.txt
+
 # SIGN-OFF
 # Outside CI: rebuilds release 1.1's databases from synthesis to GDS and
-# views, applies ECO 1 and then ECO 2 at both levels, and runs the whole
-# sign-off of ECO 2's lane and then of its top, each recorded in
-# runs/signoff.csv, beside the own checks, the Gray-bus report, the workload
-# on the final netlists and the hand-off set of ECO 2. Release 1.2's hand-off
-# set is rebuilt too, so that it can be held to the release's. A release
+# views, applies ECOs 1, 2 and 3 at both levels, and runs the whole sign-off
+# of ECO 3's lane and then of its top, each recorded in runs/signoff.csv,
+# beside the own checks, the Gray-bus report, the workload on the final
+# netlists and the hand-off set of ECO 3. Release 1.3's hand-off set is
+# rebuilt too, so that it can be held to the release's. A release
 # run adds --release to SIGNOFF_FLAGS. The top needs the lane's passing run,
 # so those two run in this order. The later steps build nothing, so that no
 # two makes meet on one target, and they run only once the build has passed.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS  = $(BUILD)/signoff-steps
-SIGNOFF_LANE  ?= $(LANE)_eco2
-SIGNOFF_TOP   ?= $(TOP)_eco2
+SIGNOFF_LANE  ?= $(LANE)_eco3
+SIGNOFF_TOP   ?= $(TOP)_eco3
 SIGNOFF_GROUPS = "signoff-lane signoff-top" "checks gray-report final-workload handoff"
 
 .PHONY: signoff so-layout so-signoff-lane so-signoff-top so-checks so-gray-report so-final-workload so-handoff
@@ -197,16 +202,16 @@ so-signoff-top:
 	$(SIGNOFF) run signoff/$(SIGNOFF_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_TOP)
 
 so-checks:
-	$(MAKE) --no-print-directory eco2-checks eco2-top-unchanged test-eco2-top-unchanged
+	$(MAKE) --no-print-directory eco3-checks eco3-top-unchanged test-eco3-top-unchanged
 
 so-gray-report:
-	$(MAKE) --no-print-directory eco2-gray-report
+	$(MAKE) --no-print-directory eco3-gray-report
 
 so-final-workload:
-	$(MAKE) --no-print-directory eco2-final-workload
+	$(MAKE) --no-print-directory eco3-final-workload
 
 so-handoff:
-	$(MAKE) --no-print-directory handoff handoff-1.2
+	$(MAKE) --no-print-directory handoff handoff-1.3
 
 # DRC COVERAGE
 # Sign-off's deck checks a draw of the die's windows in each run. The whole
@@ -244,18 +249,18 @@ CI_TOP_MUTANT_JOBS  ?= 7
 
 # The chain from synthesis to the placed lane and each level's bench,
 # coverage and mutant runs go side by side.
-# The current release's ECO configurations stand for release 1.2's, whose
-# bench and RTL they contain with ECO 2's patch on top.
-CI_GROUPS = "lock test-scripts test-check-floorplan test-checks test-sram-clock-slew test-pin-order test-gray-report test-final-workload test-handoff-manifest counts early-top flow-lane equivalence-lane early-lane floorplan-check eco2-equivalence-lane" \
-            "mutants-top-eco2" "mutants-lane-eco2" "mutants-top" "mutants-lane" "coverage-top" "coverage-lane" \
-            "bench-top-eco2" "bench-lane-eco2" "bench-top" "bench-lane"
+# The current release's ECO configurations stand for those of releases 1.2
+# and 1.3, whose bench and RTL they contain with ECO 3's patch on top.
+CI_GROUPS = "lock test-scripts test-check-floorplan test-checks test-sram-clock-slew test-pin-order test-gray-report test-final-workload test-handoff-manifest counts early-top flow-lane equivalence-lane early-lane floorplan-check eco3-equivalence-lane" \
+            "mutants-top-eco3" "mutants-lane-eco3" "mutants-top" "mutants-lane" "coverage-top" "coverage-lane" \
+            "bench-top-eco3" "bench-lane-eco3" "bench-top" "bench-lane"
 CI_STEPS = $(subst ",,$(CI_GROUPS))
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 # The ECO's bench and mutant runs read the patched copy, made once ahead of
 # the steps that share it.
 ci:
-	@$(MAKE) --no-print-directory eco2-source > /dev/null
+	@$(MAKE) --no-print-directory eco3-source > /dev/null
 	@MAKE='$(MAKE) TOOL_THREADS=$(CI_THREADS)' bash scripts/run_steps.sh $(CI_LOGS) $(CI_GROUPS)
 
 ci-lock:
@@ -282,23 +287,23 @@ ci-coverage-top:
 ci-mutants-top:
 	$(call ci_function,$(TOP),$(CI_MUTANT_CHECKS),$(CI_TOP_MUTANT_JOBS),ci-$(TOP).mutants)
 
-ci-bench-lane-eco2:
-	$(call ci_function,$(LANE)_eco2,$(CI_BENCH_CHECKS),$(CI_BENCH_JOBS),ci-$(LANE)_eco2)
+ci-bench-lane-eco3:
+	$(call ci_function,$(LANE)_eco3,$(CI_BENCH_CHECKS),$(CI_BENCH_JOBS),ci-$(LANE)_eco3)
 
-ci-mutants-lane-eco2:
-	$(call ci_function,$(LANE)_eco2,$(CI_MUTANT_CHECKS),$(CI_LANE_MUTANT_JOBS),ci-$(LANE)_eco2.mutants)
+ci-mutants-lane-eco3:
+	$(call ci_function,$(LANE)_eco3,$(CI_MUTANT_CHECKS),$(CI_LANE_MUTANT_JOBS),ci-$(LANE)_eco3.mutants)
 
-ci-bench-top-eco2:
-	$(call ci_function,$(TOP)_eco2,$(CI_BENCH_CHECKS),$(CI_BENCH_JOBS),ci-$(TOP)_eco2)
+ci-bench-top-eco3:
+	$(call ci_function,$(TOP)_eco3,$(CI_BENCH_CHECKS),$(CI_BENCH_JOBS),ci-$(TOP)_eco3)
 
-ci-mutants-top-eco2:
-	$(call ci_function,$(TOP)_eco2,$(CI_MUTANT_CHECKS),$(CI_TOP_MUTANT_JOBS),ci-$(TOP)_eco2.mutants)
+ci-mutants-top-eco3:
+	$(call ci_function,$(TOP)_eco3,$(CI_MUTANT_CHECKS),$(CI_TOP_MUTANT_JOBS),ci-$(TOP)_eco3.mutants)
 
 ci-test-scripts: test-scripts
 
 ci-test-sram-clock-slew: test-sram-clock-slew
 
-ci-eco2-equivalence-lane: eco2-equivalence-lane
+ci-eco3-equivalence-lane: eco3-equivalence-lane
 
 ci-test-check-floorplan: test-check-floorplan
 

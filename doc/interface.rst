@@ -92,7 +92,7 @@ What a reset of each domain alone does:
   Lanes stop presenting words, registers return to their reset values, every
   histogram engine clears its RAM (256 core cycles) before it accepts updates
   or reads. The lanes send their rx copies and weights again after the reset
-  ends. Each lane rejoins the frame at the first strobe after its elastic
+  ends, once the rx side has left it, which takes two rx_clk edges. Each lane rejoins the frame at the first strobe after its elastic
   buffer leaves reset.
 - ``s_axi_aresetn`` alone: the slave returns to idle with ``*ready`` low. After
   the reset ends it accepts nothing until the bridge is idle, and an
@@ -449,7 +449,9 @@ strobe. After a reset the lane is not aligned and joins at the next strobe.
 
 The activity detector counts core cycles since the last change of a toggle
 that rx_clk flips every cycle; eight core cycles with no change mark rx_clk as
-stopped. A lane whose rx_clk is stopped is not locked, not aligned, and its
+stopped. After a core reset it reads 0 until the core side sees the rx side
+out of the reset, so a toggle left standing by a stopped rx_clk is never
+taken as activity. A lane whose rx_clk is stopped is not locked, not aligned, and its
 buffer is held in reset until rx_clk runs again.
 
 LMS
@@ -546,7 +548,9 @@ acknowledge returns. The acknowledge that follows an offset change ends the
 sequencer's wait. The held register changes only when the request toggle
 flips, so through a core reset the AFE pins keep the bundle last loaded, or
 take the one whose transfer was under way, and take the reset values with
-the send after the reset.
+the send after the reset. That send waits until the core side sees the rx
+side out of the core reset, which needs rx_clk, and then eight more core
+cycles. Until then ``HANDSHAKE_BUSY`` reads 0 and no acknowledge is taken.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -622,7 +626,7 @@ depends on it.
      - STATUS
      - RO
      - 0
-     - [0] ALIGNED, [1] RX_ACTIVE (0 while rx_clk is stopped or in rx reset, following within 14 core cycles), [2] EB_RESET, [3] ADAPT_DONE, [6:4] sequencer state (0 IDLE, 1 LEVEL, 2 WAIT_LOCK, 3 CTLE, 4 DFE, 5 TRACK), [7] HANDSHAKE_BUSY; ``ALIGNED`` clears one core cycle after ``EB_RESET`` sets
+     - [0] ALIGNED, [1] RX_ACTIVE (0 while rx_clk is stopped or in rx reset, following within 14 core cycles), [2] EB_RESET, [3] ADAPT_DONE, [6:4] sequencer state (0 IDLE, 1 LEVEL, 2 WAIT_LOCK, 3 CTLE, 4 DFE, 5 TRACK), [7] HANDSHAKE_BUSY (0 after a core reset until the rx side has left it, even with writes waiting); ``ALIGNED`` clears one core cycle after ``EB_RESET`` sets
    * - 0x21
      - RX_STATUS
      - RO

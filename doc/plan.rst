@@ -211,6 +211,9 @@ Crossings
      - synchronizers on single bits
    * - resets
      - ``reset_sync`` per domain
+   * - the rx side's core reset, back into core_clk (from release 1.4)
+     - a synchronizer; the activity detector and the handshake wait for it
+       after a core reset
    * - core_clk and cfg_clk
      - synchronous and fully timed
 

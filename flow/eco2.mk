@@ -159,7 +159,7 @@ eco2_check_vars = CHECK_LANE_FINAL=$(ECO2_LANE_FINAL) CHECK_TOP_FINAL=$(ECO2_TOP
   CHECK_SRAM_MODEL=$(ECO2_SOURCE)/tb/fakeram_256x64.sv
 
 .PHONY: eco2-checks eco2-gray-report eco2-final-workload eco2-handoff eco2-placed-cells eco2-flat-timing-block \
-  handoff-1.2
+  handoff-1.2 handoff-1.3
 eco2-checks:
 	$(MAKE) --no-print-directory $(eco2_check_vars) -k checks
 
@@ -175,13 +175,11 @@ eco2-flat-timing-block:
 eco2-placed-cells:
 	$(MAKE) --no-print-directory $(eco2_check_vars) PLACED_LANE_COUNTS=$(ECO2_LANE_SYNTH)/$(LANE).counts.txt placed-cells
 
-# 'make handoff' writes the set of the current release, 1.3, into
-# build/handoff.
+# Release 1.3's set, into build/handoff-1.3 ('make handoff-1.3')
 eco2-handoff:
-	$(eco2_make) HANDOFF=$(BUILD)/handoff HANDOFF_SDC_DIR=$(ECO2)/handoff-sdc handoff-levels
+	$(eco2_make) HANDOFF=$(BUILD)/handoff-1.3 HANDOFF_SDC_DIR=$(ECO2)/handoff-sdc handoff-levels
 
 ifndef ECO_INNER
-handoff: eco2-handoff
 handoff-1.2: eco-handoff
 endif
 

@@ -288,8 +288,9 @@ test-pin-order:
 # and a manifest of every file in the folder with its size and sha256. These
 # rules write release 1.1's set from the rebuilt databases into
 # build/handoff-1.1. ECO 1 runs them on its own folders into
-# build/handoff-1.2 (flow/eco1.mk), and ECO 2 into build/handoff
-# (flow/eco2.mk), which 'make handoff' writes.
+# build/handoff-1.2 (flow/eco1.mk), ECO 2 into build/handoff-1.3
+# (flow/eco2.mk), and ECO 3 into build/handoff (flow/eco3.mk), which 'make
+# handoff' writes.
 HANDOFF      = $(BUILD)/handoff-1.1
 LANE_HANDOFF = $(HANDOFF)/$(LANE)
 TOP_HANDOFF  = $(HANDOFF)/$(TOP)
