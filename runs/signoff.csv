@@ -41,6 +41,20 @@ cdr_lane_eco2,setup_slack_ns,0.023447
 cdr_lane_eco2,synth_cells,14365
 cdr_lane_eco2,timed_endpoints,19123
 cdr_lane_eco2,wire_length_um,87340.2
+cdr_lane_eco3,bench_lane_words_per_rx_cycle,1
+cdr_lane_eco3,cell_area_um2,2955.67
+cdr_lane_eco3,core_area_um2,5096.23
+cdr_lane_eco3,die_area_um2,5329.98
+cdr_lane_eco3,excepted_endpoints,1386
+cdr_lane_eco3,exceptions,24
+cdr_lane_eco3,hold_slack_ns,0.008243
+cdr_lane_eco3,max_delays_ns,0.8889
+cdr_lane_eco3,period_ns,0.8889
+cdr_lane_eco3,power_mw,7.65701
+cdr_lane_eco3,setup_slack_ns,0.023433
+cdr_lane_eco3,synth_cells,14395
+cdr_lane_eco3,timed_endpoints,19139
+cdr_lane_eco3,wire_length_um,87565
 kabru_cdr,bench_lane_words_per_rx_cycle,1
 kabru_cdr,cell_area_um2,2806.58
 kabru_cdr,core_area_um2,15206.1
