@@ -478,6 +478,37 @@ proc eco_stitch {flops clock} {
   }
 }
 
+# A flop kept off the chains takes the scan enable of the nearest chain flop
+# of its clock, and its scan input is tied to its own data input.
+proc eco_tie_off_chain {flops clock} {
+  set block [ord::get_db_block]
+  set clocked [dict create]
+  foreach register [all_registers -clock $clock -cells] {
+    dict set clocked [[sta::sta_to_db_inst $register] getName] 1
+  }
+  set successors [eco_chain_successors]
+  foreach flop $flops {
+    set here [eco_location $flop]
+    set best ""
+    dict for {name next} $successors {
+      if {![dict exists $clocked $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set distance [eco_distance [eco_location $inst] $here]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $inst]
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no chain flop of clock $clock for [$flop getName]"
+    }
+    [$flop findITerm SE] connect [[[lindex $best 1] findITerm SE] getNet]
+    [$flop findITerm SI] connect [[$flop findITerm D] getNet]
+    puts "eco: [$flop getName] kept off the chains, scan input tied to its data input"
+  }
+}
+
 # HOLD
 # Hold paths below the margin that end at a changed cell, by endpoint pin,
 # with the worst slack over the scenes

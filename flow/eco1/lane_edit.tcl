@@ -51,8 +51,24 @@ connect_supplies
 eco_legalize $new_cells
 
 # SCAN
-set new_flops [lmap name [dict keys $eco_new_flops] {$block findInst $name}]
+# First stages of synchronizers stay off the chains, as in the lane flow.
+set new_flops {}
+set off_chain {}
+foreach name [dict keys $eco_new_flops] {
+  set excluded 0
+  foreach pattern $chain_excluded {
+    if {[string match $pattern $name]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
+    lappend off_chain [$block findInst $name]
+  } else {
+    lappend new_flops [$block findInst $name]
+  }
+}
 eco_stitch $new_flops $eco_chain_clock
+eco_tie_off_chain $off_chain $eco_chain_clock
 
 # FURTHER EDITS
 # Edits that no register cone carries, each with its own placement
