@@ -16,7 +16,12 @@ ECO 2 of release 1.3 (``RX_ACTIVE`` in rx reset and the held bundle in core
 reset) was reviewed by passes of the same kind, given the requirements, the
 plan, the interface and the patch: one on its first patch and one on the
 patch that replaced it, which left out timing, the top and the bench's
-transfer test. Its rows are E9 onward, findings in the ECO flow first. Each row gives the failing case, its severity, the fix
+transfer test. Its rows are E9 onward, findings in the ECO flow first.
+ECO 3 of release 1.4 (the core side waits for the rx side after a core
+reset) was reviewed by one more pass of that kind, which worked its cases
+on the patched RTL with a random bench of its own and a synchronizer model
+that resolves either way; its rows are E16 onward, and E13 to E15 now give
+the fix. Each row gives the failing case, its severity, the fix
 now in the plan and the interface specification, and the test or run that
 covers it. Bench runs are named by their plusargs.
 
@@ -466,12 +471,12 @@ covers it. Bench runs are named by their plusargs.
        stale load strobe is still 1, and the first rx edge after the restart
        loads it.
      - low
-     - Open. Gating the loaders with the synchronized core reset would put
-       its asynchronous assertion on their enable, which can tear a load
-       that the edge would otherwise take whole. A send that waits for the
-       rx side to show the reset would close it, and is left to a later
-       release.
-     - not covered
+     - Closed in release 1.4. The first send after a core reset waits until
+       the core side sees the rx side out of the reset, which takes rx
+       edges that clear the strobe. The restart's first edge loads the
+       bundle that was in flight, which has stood still since before the
+       reset.
+     - ``test=reset_core``, the stopped-load trials (``test_core_reset_stopped_load``)
    * - E14
      - A core reset while rx_clk is stopped, with the toggle at 1, resets the
        core side's copy to 0, and after the reset ``RX_ACTIVE`` reads 1 for
@@ -482,12 +487,12 @@ covers it. Bench runs are named by their plusargs.
        order with the AFE's clock off: the review saw it in 6 of 8 power-ups
        of the RTL from random and all-ones states.
      - medium
-     - Open. Release 1.2 does the same. The mend is to synchronize the rx
-       side's core reset back into core_clk and hold the detector, with its
-       copy of the toggle following the synchronizer, until that reset is
-       seen to end; holding the handshake's start count until then also
-       closes E13. It is left to the next ECO.
-     - not covered
+     - Closed in release 1.4. The rx side's core reset is synchronized back
+       into core_clk, and the detector holds ``RX_ACTIVE`` and its count at
+       0, with its copy of the toggle following the synchronizer, until that
+       reset is seen to end and two cycles more.
+     - ``test=reset_rx``, the core resets with rx_clk stopped
+       (``test_rx_active_core_reset``); the four-state order ``rx_clock_late``
    * - E15
      - The four-state check releases both resets together with rx_clk
        running. With rx_clk stopped through the power-up core reset, the
@@ -496,6 +501,63 @@ covers it. Bench runs are named by their plusargs.
        unknown, and nothing breaks the loop. The RTL resolves, since an
        ``if`` on an unknown value takes its else branch.
      - low
-     - Open, as in release 1.2. The mend of E14 breaks the loop; the harness
-       needs the other reset orders.
-     - not covered
+     - Closed in release 1.4. The acknowledge copy is cleared and the start
+       count held until the rx side is seen out of the reset, so no unknown
+       reaches the request toggle. The harness runs four reset orders; in
+       ``rx_clock_late`` release 1.3's lane netlist leaves 7 control
+       outputs unknown (``lane_status`` among them, from E14) and release
+       1.4's none.
+     - the four-state check on the RTL and on the lane's synthesized and
+       final netlists
+   * - E16
+     - A new register whose name holds a bus bit (``ready_wait[0]``) was
+       created in the database with bare brackets. Its DEF then named
+       another instance, and sign-off found 8 nets of the two flops
+       without parasitics.
+     - low
+     - The ECO stages escape the brackets, as the netlist reader stores
+       them, and name the new flop's output net with underscores. ECO 1 and
+       ECO 2 rebuild byte for byte as before.
+     - sign-off's parasitics check of ``cdr_lane_eco3``
+   * - E17
+     - After a core reset with rx_clk stopped, a write waits for the rx side
+       while ``STATUS.HANDSHAKE_BUSY`` reads 0, where release 1.3 read 1.
+       Firmware that takes busy 0 as delivered is misled until rx_clk runs.
+     - low
+     - Stated in the ``STATUS`` row and under "Configuration handshake".
+       ``RX_ACTIVE`` reads 0 in the same state.
+     - not covered by a test
+   * - E18
+     - The detector's wait ends two core cycles after the ready
+       synchronizer's output rises. With the first stages' 888.9 ps bound,
+       rx_clk at 994 ps and the skew budgets, the toggle and the ready bit
+       can arrive on the same core edge, and a toggle stage that resolves a
+       cycle late is then covered with one cycle to spare. A wait of one
+       cycle would give a false ``RX_ACTIVE`` of eight cycles.
+     - low
+     - None. The margin holds under the constraints as written. The
+       constraint file's comment names release 1.1's first stages; its
+       pattern ``*_sync.meta*`` takes the new one too.
+     - not covered: the bench's synchronizers are ideal, so a mutant that
+       shortens the wait to one cycle would survive
+   * - E19
+     - The core side's latencies after a core reset grow, with rx_clk
+       running: the first send from about 9 to 10.4 to 11.2 core cycles,
+       ``RX_ACTIVE`` from about 6 to 7, the buffer's release by up to a
+       cycle. A strobe that falls in between is missed, and the lane joins
+       the next one.
+     - low
+     - No documented figure changes.
+     - measured by the review's own random bench (10 seeds), not in the
+       project
+   * - E20
+     - The ECO's stitching took every new flop into a chain, so the first
+       stage of the new synchronizer fed the next flop's scan input as well
+       as its second stage, where the lane flow keeps the first stages of
+       its synchronizers off the chains.
+     - low
+     - The ECO stages keep a new flop that matches the lane flow's
+       exclusion (``*_sync.meta*``) off the chains, its scan input tied to
+       its own data input as the flow leaves such flops.
+     - the crossings check, and the scan shift check's chain lengths
+       (three new flops a lane on the chains)

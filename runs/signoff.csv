@@ -97,3 +97,17 @@ kabru_cdr_eco2,setup_slack_ns,0.009111
 kabru_cdr_eco2,synth_cells,13150
 kabru_cdr_eco2,timed_endpoints,22387
 kabru_cdr_eco2,wire_length_um,236830
+kabru_cdr_eco3,bench_lane_words_per_rx_cycle,1
+kabru_cdr_eco3,cell_area_um2,2807.16
+kabru_cdr_eco3,core_area_um2,15206.1
+kabru_cdr_eco3,die_area_um2,58943.3
+kabru_cdr_eco3,excepted_endpoints,3872
+kabru_cdr_eco3,exceptions,18
+kabru_cdr_eco3,hold_slack_ns,0.010442
+kabru_cdr_eco3,max_delays_ns,0.8889
+kabru_cdr_eco3,period_ns,0.8889
+kabru_cdr_eco3,power_mw,90.9347
+kabru_cdr_eco3,setup_slack_ns,0.009111
+kabru_cdr_eco3,synth_cells,13150
+kabru_cdr_eco3,timed_endpoints,22387
+kabru_cdr_eco3,wire_length_um,236830
