@@ -181,6 +181,7 @@ eco2-handoff:
 
 ifndef ECO_INNER
 handoff-1.2: eco-handoff
+handoff-1.3: eco2-handoff
 endif
 
 # EQUIVALENCE OF THE ECO'D LANE
