@@ -9,26 +9,70 @@ them. These notes give what the chip team needs to place, clock, feed and
 test it. Ports, registers and behaviour are specified in *Kabru-CDR
 interface*, and the budgets are derived in *Kabru-CDR design plan*.
 
-Release 1.3 (commit ed2f9dd) is ECO 2 on release 1.2's routed databases.
-In every lane ``STATUS.RX_ACTIVE`` reads 0 through an rx reset, and the AFE
-pins keep the bundle last loaded, or take the one in flight, through a core
-reset. The top's own cells and wires are release 1.2's. Pins, pin order and
-outlines of both levels are those of release 1.1. The clock arrivals,
-slacks, chain lengths and supply figures in these notes are release 1.3's.
-They come from the release run of that commit on a fresh clone (*Release
-1.3* in ``runs/``), in which every check passed:
+Release 1.4 (commit c922be7) is ECO 3 on release 1.3's routed databases.
+After a core reset every lane's core side waits until it sees the lane's rx
+side out of the reset, so ``STATUS.RX_ACTIVE`` reads 0 through a core reset
+made while rx_clk is stopped and the AFE pins never load a bundle that
+changed under a stale load strobe. The top's own cells and wires are release
+1.2's. Pins, pin order and outlines of both levels are those of release 1.1.
+The clock arrivals, slacks, chain lengths and supply figures in these notes
+are release 1.4's. They come from the release run of that commit on a fresh
+clone (*Release 1.4* in ``runs/``), in which every check passed:
 
 - the whole sign-off of both ECO'd levels with ``--release``
 - own checks, ``make checks`` on the ECO'd databases, the scan shift
   simulation among them
 - the hand-off set of the same run, described below
 
-A figure from an earlier run names that run. Release 1.2 (commit 26b32f6)
-added the sticky loss-of-lock bit ``ERRORS[2] LOCK_LOST`` and a clock buffer
-at lane 0's SRAM, release 1.1 (commit ba7ebc5) gated the lane's clocks for
-power, and release 1.0 (commit 39a609a) was the first; each has its figures
-in its own release run record (*Release 1.2*, *Release 1.1* and *Release
-1.0* in ``runs/``).
+A figure from an earlier run names that run. Release 1.3 (commit ed2f9dd)
+kept ``RX_ACTIVE`` at 0 through an rx reset and the AFE pins still through a
+core reset, release 1.2 (commit 26b32f6) added the sticky loss-of-lock bit
+``ERRORS[2] LOCK_LOST`` and a clock buffer at lane 0's SRAM, release 1.1
+(commit ba7ebc5) gated the lane's clocks for power, and release 1.0 (commit
+39a609a) was the first; each has its figures in its own release run record
+(*Release 1.3* to *Release 1.0* in ``runs/``).
+
+Changes in release 1.4
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - change from release 1.3
+   * - function
+     - After a core reset the lane sends its bundle, and ``RX_ACTIVE`` can
+       read 1, only once the core side sees the rx side out of the reset,
+       which needs two rx_clk edges. Until then ``RX_ACTIVE`` and
+       ``HANDSHAKE_BUSY`` read 0 (*Kabru-CDR interface*, lane registers and
+       "Configuration handshake"). With rx_clk running, the first send after
+       a core reset comes 1 to 2 core cycles later than in release 1.3. No
+       register or port changes.
+   * - pins, pin order, outlines
+     - none, at either level
+   * - clocks, modes, budgets, supplies
+     - none. The lane's hand-off ``func.sdc`` is written again: its bound on
+       the synchronizers' first stages lists the new one, and its port
+       budgets name another register clock pin as ``-reference_pin``, the
+       one that the sign-off helper picked on the ECO'd database. The
+       lane's ``shift.sdc`` and the top's two files are release 1.2's byte
+       for byte.
+   * - ``cdr_lane`` netlist, DEF, database, SPEF, GDS, Liberty
+     - 29 cells added (4 flops, among them a new synchronizer of the rx
+       side's core reset, and 25 gates) in one window of about 6.5 um, 15
+       gates removed, no cell moved or resized. The Liberty views are
+       written again from the ECO'd database.
+   * - ``cdr_lane`` and ``kabru_cdr`` abstracts (LEF), pin lists
+     - the same files as release 1.3's, byte for byte
+   * - ``kabru_cdr`` netlist, DEF, database, SPEF
+     - the same as release 1.2's, byte for byte; the GDS holds the ECO'd
+       lane, and the Liberty views are written again with the lane's new
+       views
+   * - scan chains
+     - three more flops in each lane's core_clk segment, so every chain is
+       three flops and three inversions longer, and chains 1, 6 and 7 now
+       leave inverted where chains 0, 2, 3, 4 and 5 did (*Scan*). The new
+       synchronizer's first stage stays off the chains.
 
 Changes in release 1.3
 ----------------------
@@ -110,11 +154,11 @@ Changes in release 1.2
 Hand-off set
 ------------
 
-``make handoff`` copies each level's set of release 1.3 into
+``make handoff`` copies each level's set of release 1.4 into
 ``build/handoff/kabru_cdr`` and ``build/handoff/cdr_lane``. ``make
-handoff-1.2`` and ``make handoff-1.1`` write the earlier releases' sets from
-their rebuilt databases into ``build/handoff-1.2`` and
-``build/handoff-1.1``. The chip places ``kabru_cdr`` alone. Its GDS
+handoff-1.3``, ``make handoff-1.2`` and ``make handoff-1.1`` write the
+earlier releases' sets from their rebuilt databases into
+``build/handoff-1.3``, ``build/handoff-1.2`` and ``build/handoff-1.1``. The chip places ``kabru_cdr`` alone. Its GDS
 already holds the lanes' layout, but its netlist and SPEF hold each lane as
 an instance of ``cdr_lane``, so a flat netlist or flat parasitics need the
 lane's set too.
@@ -168,7 +212,8 @@ database in the flow's own timing session and writes what the timer then
 holds. Every object list is expanded, each such budget carries
 ``-reference_pin`` on the register clock pin that the helper picked, and the
 driving cells name no library. The pins are listed in
-``build/eco2/handoff-sdc/LEVEL.write.log`` (release 1.2: ``build/eco1/handoff-sdc``,
+``build/eco3/handoff-sdc/LEVEL.write.log`` (release 1.3:
+``build/eco2/handoff-sdc``, release 1.2: ``build/eco1/handoff-sdc``,
 release 1.1: ``build/handoff-sdc-1.1``). Sign-off picks its pin afresh at each
 corner with the parasitics read, so its port slacks can differ from the
 hand-off SDC's by several ps (at the top in the release run, +9.1 ps of
@@ -190,7 +235,8 @@ capturing register (18.5 ps at FF to 37.5 ps at SS on the top's
 by ``scan_en`` in shift mode, through their conditional falling arc alone
 and leaves the registers behind them untimed. On the release 1.2 and 1.3
 databases its worst slacks at the lane lie within 0.12 ps of the flow's
-but one: setup at SS, +17.95 ps against the flow's +9.18 ps, on
+but one (in release 1.4 the same, at +17.74 ps against +8.96 ps): setup
+at SS, +17.95 ps against the flow's +9.18 ps, on
 ``u_regs.address[2]`` to ``u_regs.reg_rdata[23]``, a path that ECO 1's
 read cone lengthened, where OpenSTA credits 17.7 ps of clock reconvergence
 pessimism. At the top its worst hold slacks in shift mode lie 14.4 ps (SS)
@@ -534,8 +580,8 @@ levels, because their drops add:
      - run
    * - ``kabru_cdr``, bumps to the lanes' pins
      - 1.75%
-     - 1.02% (7.17 mV, at ``u_lane7``)
-     - 1.14% (7.96 mV, at ``u_lane0``)
+     - 1.03% (7.17 mV, at ``u_lane7``)
+     - 1.14% (7.97 mV, at ``u_lane0``)
      - release run, whole sign-off
    * - ``kabru_cdr``, its own cells and SRAMs only
      -
@@ -566,14 +612,14 @@ enable of the clock gates), ``scan_clk``, ``scan_in[7:0]`` and
 ``scan_out[7:0]``.
 
 Chain i enters at ``scan_in[i]`` and runs through lane i: its rx_clk
-segment, a lockup latch, then its core_clk segment, 4,650 flops in all
-(4,648 in release 1.1; ECO 1 stitched its two new flops into the core_clk
-segment). It
+segment, a lockup latch, then its core_clk segment, 4,653 flops in all
+(4,648 in release 1.1; ECO 1 stitched two new flops into the core_clk
+segment and ECO 3 three). It
 goes on through the top's scan flops in lane i's column of the die, a
 cfg_clk segment and then a core_clk segment with a lockup latch between them
 where both are present, and leaves at ``scan_out[i]`` through a buffer. Each
 lockup latch is clocked by the earlier segment's clock and is transparent
-while that clock is low. The reset synchronizers and the 20 first stages of
+while that clock is low. The reset synchronizers and the 21 first stages of
 each lane's synchronizers stay off the chains.
 
 .. list-table::
@@ -584,41 +630,41 @@ each lane's synchronizers stay off the chains.
      - lockup latches
      - inversions
    * - 0
-     - 5,117
+     - 5,120
      - 1
-     - 5,153
+     - 5,156
    * - 1
-     - 5,174
+     - 5,177
      - 1
-     - 5,216
+     - 5,219
    * - 2
-     - 5,187
+     - 5,190
      - 1
-     - 5,227
+     - 5,230
    * - 3
-     - 5,289
+     - 5,292
      - 2
-     - 5,335
+     - 5,338
    * - 4
-     - 5,119
+     - 5,122
      - 2
-     - 5,157
+     - 5,160
    * - 5
-     - 5,215
+     - 5,218
      - 1
-     - 5,255
+     - 5,258
    * - 6
-     - 5,148
+     - 5,151
      - 1
-     - 5,188
+     - 5,191
    * - 7
-     - 5,106
+     - 5,109
      - 1
-     - 5,142
+     - 5,145
 
-A bit leaves inverted where the count of inversions is odd (chains 0, 2, 3,
-4 and 5). The scan shift check (own checks) shifted a random pattern
-through all eight chains of the final netlists, 41,355 flops, with
+A bit leaves inverted where the count of inversions is odd (chains 1, 6
+and 7). The scan shift check (own checks) shifted a random pattern
+through all eight chains of the final netlists, 41,379 flops, with
 ``test_mode`` and ``scan_en`` at 1. Every other input but ``scan_clk`` and
 ``scan_in``, 55 ports of 1,119 bits with the resets, ``core_clk`` and the
 AFE clocks among them, took a fresh random value in each phase of every
@@ -632,32 +678,23 @@ Limitations and open items
 - Only shift is constrained. No scan capture mode is timed.
 - Flat timing counts the top's port budgets from the top's own registers,
   as the timing view does. Counted from every register of the block
-  (``make eco2-flat-timing-block``), every output meets hold at FF in shift
-  on the release 1.3 databases, the worst ``scan_out[2]`` at +4.8 ps, so
-  ``scan_out[4]`` has at least that; in release 1.0 it lacked 4.4 ps (the
-  record *Static functional pins in shift mode*). A chip that counts the
-  scan ports from the lanes' registers keeps less margin than the view
-  shows.
+  (``make eco3-flat-timing-block``), every output meets hold at FF in shift
+  on the release 1.4 databases, the worst at +4.8 ps; in release 1.0
+  ``scan_out[4]`` lacked 4.4 ps (the record *Static functional pins in
+  shift mode*). A chip that counts the scan ports from the lanes' registers
+  keeps less margin than the view shows.
 - The SRAM figures are estimates (see *Estimates*), and its GDS is empty.
-- DRC ran on the windows that sign-off draws. On the release 1.3
-  databases the whole run's draw covered 36 of the lane's 64 windows, ECO
-  2's among them, and three draws 223 of the top's 649, window (0, 8) of
-  ECO 1's SRAM clock buffer among them, all clean (*Release 1.3*, "DRC
-  draws"). On release 1.2's, five draws had covered all 64 of the lane's
-  windows.
+- DRC ran on the windows that sign-off draws. On the release 1.4
+  databases three draws covered 58 of the lane's 64 windows, the four that
+  hold ECO 3's cells among them, and the whole run's draw 130 of the top's
+  649, all clean (*Release 1.4*, "DRC draws"). The top's own layout is
+  release 1.3's, on which three draws had covered 223 windows, window
+  (0, 8) of ECO 1's SRAM clock buffer among them.
 - The die is 5.72:1 against about 6:1, because the partitions abut and the
   channel follows from the top's 52% utilization.
 - In the release run, 29 of 30 mutants (19 of 20 in control logic) were
-  caught at the lane and 29 of 30 (20 of 20) at the top. The lane's
+  caught at the lane and 30 of 30 (20 of 20) at the top. The lane's
   survivors, 9 and 93, and why they stand are in the record *Release 1.0*.
-  The top's, 20, holds the set input of lane 5's rx-side core reset
-  synchronizer at 1, so that lane's rx side leaves a core reset one rx edge
-  early; no test catches it yet.
-- ``RX_ACTIVE`` can read 1 for eight core cycles after a core reset made
-  while rx_clk is stopped, and for eight more when rx_clk then starts inside
-  an rx reset, as in release 1.2. Firmware that brings a lane up with the
-  AFE's clock off should read ``RX_ACTIVE`` only after the rx reset ends
-  (*Design review*, E14). Through a core reset that follows an
-  rx_clk stop in the one rx cycle of a load, the first rx edge after the
-  restart can load a bundle that changed under it (E13); the pins then take
-  the right bundle with the next send.
+- After a core reset with rx_clk stopped, ``HANDSHAKE_BUSY`` reads 0 while
+  a write waits for rx_clk (*Design review*, E17). Firmware should take
+  ``RX_ACTIVE`` 1 as the sign that the rx side can be written.

@@ -2,22 +2,22 @@ Workload on the final netlists
 ==============================
 
 Written by ``scripts/final_workload.py`` from a run of the bench's ``workload`` test
-on the final netlists of commit ``ed2f9dd`` (source tree clean).
+on the final netlists of commit ``c922be7`` (source tree clean).
 
 The top's routed netlist ran with the lane's routed netlist under all eight
 instances, on the kit's cell models without delays, each lane on its own
 rx_clk with its own offset and phase. The design started from a random
 two-state state (seed 1).
-The simulator took 6 min 25 s and exited with 0.
+The simulator took 5 min 13 s and exited with 0.
 
 .. list-table::
    :header-rows: 1
 
    * - netlist
      - sha256
-   * - ``build/eco2/cdr_lane/final/cdr_lane.v``
-     - ``cab293812bee47101480720284ef55257be60a69cfeb5aef14d571007bfac69f``
-   * - ``build/eco2/kabru_cdr/final/kabru_cdr.v``
+   * - ``build/eco3/cdr_lane/final/cdr_lane.v``
+     - ``3f270055354e2e5b5318267f011087f34adf9fea61c137b47a6b45d8720ab87c``
+   * - ``build/eco3/kabru_cdr/final/kabru_cdr.v``
      - ``bdf7456c526b278acbba5baf80a0233dfe2828ff6831ece47601fa03bf002e08``
 
 Per lane
@@ -73,7 +73,7 @@ Lines of the run
    lane 1: 3550 words presented in 3549 rx cycles (1.00028), phase error 0.014 UI
    lane 2: 3554 words presented in 3554 rx cycles (1.00000), phase error 0.036 UI
    lane 3: 3562 words presented in 3561 rx cycles (1.00028), phase error 0.035 UI
-   lane 4: 3551 words presented in 3552 rx cycles (0.99972), phase error 0.035 UI
+   lane 4: 3551 words presented in 3552 rx cycles (0.99972), phase error 0.037 UI
    lane 5: 3552 words presented in 3553 rx cycles (0.99972), phase error 0.040 UI
    lane 6: 3556 words presented in 3556 rx cycles (1.00000), phase error 0.028 UI
    lane 7: 3559 words presented in 3559 rx cycles (1.00000), phase error 0.038 UI

@@ -1,7 +1,7 @@
 Gray buses
 ==========
 
-Written by ``scripts/gray_buses.py`` from the routed databases of commit ``ed2f9dd``
+Written by ``scripts/gray_buses.py`` from the routed databases of commit ``c922be7``
 (source tree clean).
 
 Every register of several bits that crosses between clocks through two-flop
@@ -17,11 +17,11 @@ delay and 100 ps of spread, and a bus passes below both.
 The buses are the registers of several bits among the 12 that the sign-off
 configuration of ``cdr_lane`` lists as crossing through synchronizers:
 2 buses, 10 single bits and 0 not found in the netlist.
-Each of the partition's 20 first stages is traced back to the register
+Each of the partition's 21 first stages is traced back to the register
 that feeds it, so that any other register of several bits crossing there is
 found too.
 ``kabru_cdr`` lists no synchroniser crossing of its own, so its buses are those
-of its cdr_lane instances (160 first stages in all).
+of its cdr_lane instances (168 first stages in all).
 
 ``cdr_lane`` alone
 ------------------
@@ -245,13 +245,13 @@ Inputs
 
    * - file
      - sha256
-   * - ``build/eco2/cdr_lane/final/cdr_lane.v``
-     - ``cab293812bee47101480720284ef55257be60a69cfeb5aef14d571007bfac69f``
-   * - ``build/eco2/cdr_lane/final/cdr_lane.spef``
-     - ``85dd5dc850f55445dda2d4c6960af34347ecdb4d313631a30e99606f00dcf8a7``
-   * - ``build/eco2/kabru_cdr/final/kabru_cdr.v``
+   * - ``build/eco3/cdr_lane/final/cdr_lane.v``
+     - ``3f270055354e2e5b5318267f011087f34adf9fea61c137b47a6b45d8720ab87c``
+   * - ``build/eco3/cdr_lane/final/cdr_lane.spef``
+     - ``2ddc523f7a79423c7508b1448c77e3ffaa43da6712d6c8683a627827d1eee475``
+   * - ``build/eco3/kabru_cdr/final/kabru_cdr.v``
      - ``bdf7456c526b278acbba5baf80a0233dfe2828ff6831ece47601fa03bf002e08``
-   * - ``build/eco2/kabru_cdr/final/kabru_cdr.spef``
+   * - ``build/eco3/kabru_cdr/final/kabru_cdr.spef``
      - ``24425ba4ef823e8e649734d22813962b5e607803709f608a32ca23c229e4b5f1``
 
 Result

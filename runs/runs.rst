@@ -819,3 +819,61 @@ Release 1.2's routed top, timed with ECO 2's lane views
 SS, hold +9.4 ps (cfg_clk) and +10.9 ps (core_clk) at FF, as in release
 1.2. No cell changed, and the final stage wrote release 1.2's DEF, netlist
 and SPEF again.
+
+Lane ``cdr_lane``, ECO 3 (release 1.4)
+--------------------------------------
+
+The ECO starts from release 1.3's final lane database, which make rebuilds
+with release 1.3's checksums. Figures are the flow's own, with its
+extraction (*ECO 3*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS (ps)
+     - rx_clk WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - release 1.3 final (start)
+     - +9.2
+     - +48.0
+     - 0
+     - +8.2
+     - 0
+     - 2,976.7
+     - 58.4%
+   * - edit: 29 cells in, 15 swept, 578 fill out, 24 nets rerouted
+     - -323.4
+     - +48.0
+     - -637.4
+     - +8.2
+     - 0
+     - 2,978.8
+     - 58.5%
+   * - repair (no changed endpoint below 10 ps of hold) and final
+     - +9.0
+     - +48.0
+     - 0
+     - +8.2
+     - 0
+     - 2,978.8
+     - 58.5%
+
+The edit stage's miss is the new synchronizer's first stage, at its D and
+SI pins, timed as a plain rx_clk to core_clk path: the stage read the
+constraints before the cell existed, so their first-stage bound
+(``*_sync.meta*``) did not take it. The repair stage reads them again, and
+the path then meets its 888.9 ps bound with 582.0 ps to spare at SS.
+
+Top ``kabru_cdr``, ECO 3 (release 1.4)
+--------------------------------------
+
+Release 1.3's routed top, timed with ECO 3's lane views
+(``flow/eco2/top.tcl``): core_clk +7.4 ps and rx_clk +69.4 ps of setup at
+SS, hold +9.4 ps (cfg_clk) and +10.9 ps (core_clk) at FF, as in release
+1.3. No cell changed, and the final stage wrote release 1.2's DEF, netlist
+and SPEF again.
