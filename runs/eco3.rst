@@ -138,7 +138,7 @@ ECO 3 (``flow/eco3.mk``) with ECO 1's stage scripts and ECO 3's settings
    1.2's (``make eco3-top-unchanged``).
 
 Two faults of the ECO stages showed on the way, and both are mended in the
-shared stage scripts, with ECOs 1 and 2 rebuilding byte for byte as before:
+common stage scripts, with ECOs 1 and 2 rebuilding byte for byte as before:
 
 - The first edit made the new flops with bare brackets in their names
   (``ready_wait[0]``). Its DEF then named another instance, and sign-off's
